@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards at its limits, on errors and across resets. Each row is a fault shown
+by a failing case. The plan was changed as stated and no requirement was
+eased.
+
+Severity is high for a wrong result, a hang or a missed requirement, medium
+for a fault that needs an unusual setting or traffic to show, and low for a
+small margin or waste.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Detail 41 (also 47, 55, 61): RN(1/41) = 0x3CC7CE0C and 41 times it
+       rounds to 0x3F7FFFFF, so the last vertex of a line is not u = 1.0. The
+       plan stated both rules.
+     - high
+     - The lane selects exactly 1.0 at ``j = d``. Every other u and v is
+       RNE(j x RN(1/d)), stated as different from the correctly rounded j/d.
+     - ``+test=factors``, bit-exact against the reference model, d = 41
+       named
+   * - R2
+     - 8 lanes, 2-vertex lines, ``index_ready`` low. Each batch writes 12
+       entries for 8 vertices, so batch 171 passes the watermark test with
+       2,040 entries in the index ring and overruns it.
+     - high
+     - A batch issues only when the index ring has room for all its entries,
+       counting those still on their way to the ring.
+     - ``+test=index_backpressure``, with the ring's assertion on a write to
+       a full ring
+   * - R3
+     - Detail-3 lines give 10 entries a batch, and in the next cycle the
+       reader needs the word that the writer is filling.
+     - medium
+     - The reader skips a word written in the same cycle, and its entries
+       leave one cycle later.
+     - ``+test=short_lines`` with the wrapper assertion armed
+   * - R4
+     - LANES 9 to 12 cannot sustain one vertex per lane per cycle, since the
+       engine reads 8 a cycle and 2-vertex lines need 1.5 entries a vertex.
+     - medium
+     - LANES is chosen from 6 to 8. If 8 falls short of the planned size,
+       the planned size is corrected.
+     - ``+test=workload`` with 2- and 65-vertex lines,
+       ``FIGURE vertices_per_lane_cycle``
+   * - R5
+     - WATERMARK 2,048 with releases stalled wraps the write pointer onto
+       the release pointer and overwrites live slots. A release past the
+       write pointer (first cycle after a core reset) sets the occupancy to
+       2,047 and hangs the block.
+     - medium
+     - WATERMARK is 11 bits, resets to 2,047 and has a lower limit (see
+       R16). Releases outside the live slots are dropped and counted.
+     - ``+test=watermark``
+   * - R6
+     - A one-cycle fabric reset just after the core raised its acknowledge
+       lets the next request take the stale acknowledge, and reads return
+       the previous register with OKAY. A one-cycle core reset can be missed
+       and an access served twice.
+     - high
+     - Either reset clears both bridge halves and is stretched to at least
+       four ``fabric_clk`` cycles in the other domain. The AHB side answers
+       ERROR in that window.
+     - ``+test=bridge_resets``
+   * - R7
+     - Core reset with 300 entries in the index ring, ``index_ready`` low and
+       no valid set. The gated clock is stopped, the pointers keep 512 and
+       812, and stale indices leave after the reset.
+     - high
+     - Every clock gate is enabled while its domain's reset is asserted.
+       Pointers and valid bits stay on the ungated clock.
+     - ``+test=core_reset`` (first index after the reset is slot 0), bench
+       on netlists from random starts
+   * - R8
+     - A 10 um crossbar band must pass 556 to 732 bank-to-column nets across
+       its centre on about 440 usable tracks, beside 512 selects at 58 to 70%
+       density.
+     - high
+     - The band is sized from its wiring at 22 um, and the outline depth is
+       derived again.
+     - global route of the first placed database with no overflow in the
+       band, then the signoff routing check
+   * - R9
+     - The kit's macro views carry 1.345 pJ per clock edge, and sign-off adds
+       the stated power on top, 188 mW of macros instead of 52 mW.
+     - high
+     - The Makefile derives macro views without internal power under
+       ``build/`` for the flow and sign-off, never committed.
+     - ``signoff run --only power,ir``, macro power 52 mW and drop at most 2%
+       on both rails
+   * - R10
+     - 6,500 um2 for 50,000 cells with 8,000 scan flops leaves 0.085 um2 for
+       each other cell, below any two-input gate. At about 8,100 um2 a
+       222 x 111 um core starts at 56% utilization.
+     - medium
+     - The plan takes about 8,100 um2 and a core near 236 x 118 um, fixed at
+       RTL freeze from the measured area.
+     - trial synthesis with scan flops, and the CI utilization check
+   * - R11
+     - 22 macros have 44 clock pins, not 40. The 50 ps lead at SS is about
+       28 ps at FF, so hold at a macro pin driven straight from a flop misses
+       by a few ps.
+     - low
+     - All 44 pins are on the early tap, the FF lead is stated, and hold is
+       closed at FF with a cell or two on each input.
+     - signoff hold at FF on the macro pins, clock-arrival report at SS and
+       FF
+   * - R12
+     - An ``n+5`` wire stage of 10 to 15 um does no work with 520 flops.
+     - low
+     - The stage is removed and data returns in cycle ``n+4``. A stage is
+       added only where a placed path needs it.
+     - ``+test=banks``, ``FIGURE read_latency_cycles`` from the farthest
+       bank, and placed timing at SS
+   * - R13
+     - Two accepted requests each name eight words of bank 0, slot 0 in lane
+       7 of the second. An engine that releases slot 0 at acceptance lets a
+       batch rewrite it before its read is served about 15 cycles later.
+     - high
+     - A slot may be released only after its data has returned on
+       ``vrd_valid``. An assertion checks that no pending read names a slot
+       outside the live slots.
+     - ``+test=conflicts`` and ``+test=random +seed=1`` with the assertion
+       armed
+   * - R14
+     - Two patches with tags 0x000011 and 0x000022 and equal factors give
+       identical outputs, and no port carries the tag, so synthesis removes
+       it and no test notices.
+     - high
+     - A tag stream on the south edge sends {first_slot, tag} for each patch
+       in order, through a 4-entry FIFO whose backpressure reaches
+       ``patch_ready``.
+     - ``+test=tags``
+   * - R15
+     - ``fabric_rst_n`` rises and the master writes WATERMARK in the next
+       cycle, while the slave's internal reset still lasts. The address phase
+       completes and the write is lost, but answered OKAY.
+     - high
+     - The address phase is captured by a register that the internal reset
+       does not clear, ``ahb_hreadyout`` stays low until that reset ends, and
+       the access gets ERROR.
+     - ``+test=bridge_resets``, accesses from the first cycle after each
+       reset
+   * - R16
+     - LANES 8, WATERMARK 8, 65-vertex lines. The engine keeps slot 7 for its
+       next segment and releases to 7, so occupancy 1 + 8 > 8 blocks every
+       batch while the engine waits for slot 8.
+     - high
+     - The effective watermark is max(WATERMARK, 2 x LANES).
+     - ``+test=watermark`` with an engine that keeps the last vertex of an
+       unfinished strip at the lowest WATERMARK
+   * - R17
+     - A patch with detail 5.0 asks for power-of-two partitioning in its
+       mode field while MODE asks for integer, and the plan did not say which
+       wins (8 or 5 segments).
+     - medium
+     - MODE.PARTITION 1 and 2 force integer or power-of-two, 0 and 3 let the
+       record's mode[0] decide, and mode[3:1] are reserved.
+     - ``+test=factors`` with MODE and the record set differently
+
+These points were worked through and found consistent: 12 index lanes cover
+8 vertices at any alignment, consecutive slots never put two writes on one
+bank, a 12-entry index write touches at most 4 words in 4 banks, the bank row
+fits in about 190 um, the south pins fit the edge on M5 and M7, the read
+stages fit the period at SS, and the port-skew limit is the larger of 5% of
+the period and 30 ps.

@@ -1,0 +1,598 @@
+=========================
+Laholm-TESS design plan
+=========================
+
+Laholm-TESS is the isoline tessellator of one graphics processing cluster.
+It takes patch records with two tessellation factors, expands each patch into
+lines of (u, v) vertices, writes the vertices into an output ring and sends
+line-strip indices that name ring slots. The primitive engine reads the
+vertices back by slot and frees them with a release pointer. We harden the
+block flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner, 0.63 V and
+100 C. The chip carries 12 instances, one per cluster.
+
+This plan is the specification of the design. What is seen at the ports and
+registers is specified in full in the Laholm-TESS interface specification,
+and this plan does not repeat those rules.
+
+
+Function and data flow
+======================
+
+A patch enters on the patch port and waits in a 32-entry queue. When it
+leaves the queue, the factor unit turns its FP32 detail and density factors
+into integers ``d`` and ``n`` (1 to 64) and looks up their reciprocals in a
+64-entry ROM. The patch then gives ``n`` lines of ``d + 1`` vertices. The
+factor unit also sends one beat per patch on the tag stream, carrying the
+patch tag and the slot of its first vertex.
+
+The segmented scan holds a window of up to four decoded patches. Each cycle it
+issues one batch of up to ``LANES`` consecutive vertices, taking lines from
+several patches where they are short, so that small patches do not leave
+lanes idle. Each vertex gets the next ring slot in API primitive order
+(patches in arrival order, lines by increasing ``i``, vertices by increasing
+``j``). A parameter lane computes ``u = j x rcp(d)`` and ``v = i x rcp(n)``
+as FP32 products rounded to nearest even, and selects exactly 1.0 for
+``j = d``.
+
+The lanes write the vertex ring through the lanes-to-banks crossbar. Slot
+``s`` lives in bank ``s[3:0]`` at word ``s[10:4]``, so a batch of up to 8
+consecutive slots never writes one bank twice. The topology unit turns the
+same batch into indices (the slot numbers of each line, then 0xFFFF) and
+writes them into the index ring, which sends up to 12 a cycle on the index
+port.
+
+The primitive engine reads 8 slots a cycle through the read port. The port
+registers the request, picks one word per bank, reads the banks, and returns
+the data through a bit-sliced banks-to-slots crossbar four cycles after the
+request. The engine frees slots with an 11-bit release pointer, and the ring
+control admits a batch only when the vertex ring and the index ring both
+have room for it.
+
+A 32-bit AHB-Lite slave on ``fabric_clk`` reaches the registers in the core
+domain through a four-phase request and acknowledge crossing.
+
+
+Units
+=====
+
+Cell counts are estimates at 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Function
+     - Cells
+   * - patch intake
+     - ``tess_patch_intake``
+     - patch port registers, 32-entry queue in two 32x46 macros, one patch a
+       cycle
+     - 1,500
+   * - factor unit
+     - ``tess_factor_unit``, ``tess_rcp_rom``
+     - clamp, NaN and sign rules, integer or power-of-two rounding,
+       reciprocal ROM, first slot of each patch
+     - 3,000
+   * - tag FIFO
+     - ``tess_tag_fifo``
+     - 4 entries of {first_slot, tag}, drives the tag stream
+     - 300
+   * - segmented scan
+     - ``tess_segmented_scan``
+     - window of four decoded patches, one batch a cycle, slots and line ends
+     - 5,000
+   * - parameter lanes
+     - ``tess_param_lane`` (x ``LANES``)
+     - 7-bit step times FP32 reciprocal, RNE, 1.0 select at ``j = d``
+     - 9,500
+   * - ring control
+     - ``tess_ring_ctrl``
+     - allocation and release pointers, release check, issue test
+     - 600
+   * - write crossbar
+     - ``tess_write_xbar``
+     - rotates the lanes onto 16 banks by the batch base slot
+     - 4,500
+   * - vertex ring
+     - ``tess_vertex_ring``
+     - 16 banks of 128 x 64 bits
+     - macros
+   * - read port
+     - ``tess_read_port``
+     - request stage with two-entry skid, conflict pick, per-bank address
+       broadcast, read-data registers, 16:1 bit-sliced crossbar, output
+       registers
+     - 8,500
+   * - topology
+     - ``tess_topology``
+     - line-strip indices with 0xFFFF after each line, up to 12 a cycle
+     - 2,500
+   * - index ring
+     - ``tess_index_ring``
+     - 2,048-entry FIFO in 4 banks, 12 in and 12 out a cycle, index port
+     - 3,500
+   * - AHB slave and registers
+     - ``tess_ahb_slave``, ``tess_reg_bridge``, ``tess_registers``
+     - AHB-Lite slave in ``fabric_clk``, crossing, registers and counters
+     - 2,000
+   * - clocking and reset
+     - ``tess_sync``, ``tess_reset_sync``, ``tess_clock_gate``
+     - reset synchronizers and fan-out, cross-domain bridge reset, clock
+       gates
+     - 500
+   * - buffers, hold and repair
+     -
+     - added after placement
+     - 8,000
+   * - total
+     - ``laholm_tess``
+     -
+     - about 50,000
+
+
+Throughput and LANES
+====================
+
+The block delivers one vertex per lane per cycle whenever each patch has at
+least ``LANES`` vertices, intake keeps up, ``index_ready`` is high, the
+engine reads and releases 8 vertices a cycle, and both rings have room. At 8
+lanes that is 8 x 1.125 GHz = 9.0 G vertices/s.
+
+For lines of ``L`` vertices the sustained rate is at most
+min(``LANES``, 8, 12L/(L+1)) vertices a cycle. The engine reads 8 vertices a
+cycle, and each line adds one restart to the 12-entry index port. The
+shortest line has 2 vertices, which gives 12 x 2 / 3 = 8, so 8 lanes are
+never limited by the index port. More than 8 lanes cannot be used.
+
+``LANES`` is chosen from 6 to 8 at trial synthesis, as the value whose cell
+count lies nearest the planned 50,000. If 8 lanes falls short of that size,
+the planned size is corrected, and the design is neither padded nor cut.
+LANES is 8.
+
+Twelve index lanes are enough because 8 consecutive vertices contain at most
+4 line ends (every line has at least 2 vertices), which is 8 + 4 = 12
+entries.
+
+
+Memories
+========
+
+Every memory is a kit macro behind a project wrapper (``tess_ram_128x64``,
+``tess_ram_32x46``). Both clock pins of each macro are tied to ``core_clk``.
+The project has its own behavioural models of the macros with the kit's
+module and pin names. A model returns X when one word is read and written in
+the same cycle, and the wrapper asserts on it. The design never does that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 28 26
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+     - Instances
+   * - vertex ring
+     - fakeregfile_128x64
+     - 16
+     - one {v, u} pair a word, 2,048 slots
+     - ``u_vertex_ring/u_bank_0`` to ``u_bank_15`` (macro ``u_macro``)
+   * - index ring
+     - fakeregfile_128x64
+     - 4
+     - four 16-bit entries a word, 16-bit write mask groups, 2,048 entries
+     - ``u_index_ring/u_bank_0`` to ``u_bank_3``
+   * - patch queue
+     - fakeregfile_32x46
+     - 2
+     - record bits 45:0 and 91:46, 32 entries
+     - ``u_patch_intake/u_queue_low``, ``u_patch_intake/u_queue_high``
+
+The macros are 8.36 x 33.6 um (128x64) and 6.08 x 16.8 um (32x46), which is
+20 x 280.9 + 2 x 102.1 = 5,822.6 um2 in all.
+
+The macros have one typical view with 218 ps read access and 50 ps setup and
+hold at every pin. Figures that rest on that view are estimates, and timing
+applies a 10% derate to these instances. For IR analysis each 128x64 macro
+draws 2.5 mW and each 32x46 macro 1.0 mW, 52 mW in all.
+
+Note that the kit's macro views also carry 1.345 pJ of internal energy on
+each clock edge, about 6 mW a macro. Sign-off adds the stated macro power on
+top of that, which would give 188 mW of macros and a grid sized for the wrong
+current. The Makefile therefore derives macro views without internal power
+under ``build/`` and the flow and sign-off use them. These derived views are
+never committed.
+
+
+Read path and latency
+=====================
+
+A request sampled on the pins at the end of cycle ``n`` returns its data on
+the pins in cycle ``n + 4``. The requirement allows 6 cycles, so 2 cycles are
+held in reserve. A stage may be added later only where a placed path needs
+it, and the bound stays 6.
+
+Each stage is budgeted at SS from the 889 ps period. We subtract the 25 ps
+setup uncertainty and the capture setup time, divide by 1.05 for the 5% late
+derate on cells and nets, and subtract the launch clock-to-Q. The figures
+used are these:
+
+* SDFHx1 clock-to-Q about 70 ps and setup about 25 ps (LVT, SS).
+* Macro access 218 ps and setup 50 ps, both raised by the 10% derate of a
+  typical-only view to 240 ps and 55 ps.
+* Macro clock pins lead the flops by 50 ps at SS (see Clock plan).
+* Port registers sit within 30 ps of the mean clock arrival, and port
+  budgets count from the mean.
+* Buffered wire on M5 to M7 at about 0.6 ps/um at SS (BUFx6f every 80 um
+  drives 14 fF of wire in about 32 ps, plus about 11 ps of wire delay).
+* About 30 ps a logic level with local wiring, which gives the usual 20 to 25
+  levels in a full stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 14 34 26
+
+   * - Edge
+     - Register
+     - Place
+     - Budget
+     - Use and margin
+   * - ``n+1``
+     - request registers
+     - south port band
+     - 889 - 400 input - 25 - 25 setup - 30 port offset = 409 ps,
+       / 1.05 = 390 ps
+     - input buffer, under 10 um of wire and the skid select, about 80 ps.
+       About 310 ps spare.
+   * - ``n+2``
+     - SRAM address (inside the macro)
+     - bank row
+     - 889 - 25 - 50 lead - 55 setup = 759 ps, / 1.05 = 723 ps, - 70
+       clock-to-Q = 653 ps
+     - up to 120 um of address and enable broadcast, 72 ps, leaves 581 ps
+       (19 levels) for the conflict pick and the per-bank address select,
+       which need about 12. About 220 ps spare.
+   * - ``n+3``
+     - read-data registers
+     - channel beside each bank
+     - 889 + 50 lead - 25 - 25 setup = 889 ps
+     - 240 ps access and under 10 um of wire. About 640 ps spare.
+   * - ``n+4``
+     - output registers
+     - south port band
+     - 889 - 25 - 25 setup - 30 port offset = 809 ps, / 1.05 = 770 ps,
+       - 70 clock-to-Q = 700 ps
+     - up to 200 um from bank to crossbar column, 120 ps, and the 16:1
+       select, about 5 levels or 150 ps. About 430 ps spare.
+   * - pins
+     - (outside)
+     - primitive engine
+     - 889 - 400 output - 25 - 30 port offset = 434 ps, / 1.05 = 413 ps,
+       - 70 clock-to-Q = 343 ps
+     - output buffer and under 10 um to the pin, about 40 ps. About 300 ps
+       spare.
+
+The patch and index ports have 355 ps budgets, which leave 432 ps for an
+input path and 386 ps for an output path by the same arithmetic.
+
+A bank conflict (two lanes on one bank at different words) serves the lowest
+lane first and keeps the rest in the request stage for later passes, one a
+cycle, with ``vreq_ready`` low. Every lane returns 4 cycles after its own
+pass, and lanes that name one slot are served together.
+
+The vertex ring holds at most 2,047 live slots, so the 11-bit allocation and
+release pointers never alias. A batch issues only when the vertex occupancy
+plus ``LANES`` stays at or below the effective watermark, and only when the
+index ring has room for every entry of the batch, counting the entries still
+between the scan and the ring. We reserve 12 entries per batch in flight,
+because indices outnumber vertices by one restart a line. An index leaves at
+least 2 cycles after its vertex is written, so an engine that reads only
+slots it has been given never sees a stale word.
+
+The effective watermark is never below 2 x ``LANES``, because an engine may
+keep the last vertex of an unfinished strip while it waits for the next
+batch. The interface specification gives the rule and the case.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 24 24
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup, hold uncertainty
+     - Relation
+   * - ``core_clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - 25 ps, 8 ps
+     - drives every unit but the AHB slave
+   * - ``fabric_clk``
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - 50 ps, 8 ps
+     - asynchronous to ``core_clk``
+
+* Every register has a synchronous reset or none. Each reset pin passes a
+  two-stage synchronizer in its own domain and then a pipelined fan-out that
+  reaches about 8,000 registers in registered steps. Units see ``rst`` active
+  high and already synchronized.
+* Every clock gate is enabled while its domain's reset is asserted, so the
+  synchronous reset reaches the registers behind it. Pointers and valid bits
+  stay on the ungated clock.
+* Clock gates are ICGx1 cells behind ``tess_clock_gate``, with the test
+  enable on ``scan_en``. Each lane, the topology and the index ring are gated
+  by their valid bits. The macro clock pins are not gated, since the read and
+  write enables already stop the macros.
+* The only crossings are the two reset synchronizers, the reset of each
+  domain carried into the other, and the AHB request and acknowledge levels.
+  Each crosses through a two-stage synchronizer. The address, direction and
+  write data are held stable while the request is up, and the read data is
+  held by the core side until the acknowledge falls.
+* Either reset clears both halves of the AHB bridge. Each reset is
+  synchronized into the other domain and stretched there to at least four
+  ``fabric_clk`` cycles, so request and acknowledge are low on both sides
+  before either half leaves reset.
+* While a domain is in reset its ports accept nothing. What each reset does
+  alone, and the windows in cycles, are in the interface specification.
+* The ``func`` mode times the design with clock gating active. The ``shift``
+  mode holds ``scan_en`` high and shifts at 100 MHz with a 4.0 ns budget on
+  every timed port.
+
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the long side south, at 50% starting
+utilization, counting cells and macros over the core. It is fixed at RTL
+freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Planned
+     - Measured
+   * - cell area after synthesis with scan flops
+     - 8,100 um2
+     - @MEASURED@ um2
+   * - macro area
+     - 5,822.6 um2
+     - 5,822.6 um2
+   * - core area, (cells + macros) / 0.50
+     - 27,845 um2
+     - @MEASURED@ um2
+   * - core width, sqrt(2 x core area)
+     - 236 um
+     - @MEASURED@ um
+   * - core height, width / 2
+     - 118 um
+     - @MEASURED@ um
+
+The planned cell area comes from about 8,000 scan flops at 0.36 um2
+(2,900 um2) and about 42,000 other cells at 0.125 um2 on average (crossbars
+of AO222 and AO22, lanes of full adders). The bands below keep their depths
+when the outline is fixed, and only the datapath band takes up a change of
+height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Band (south edge at y = 0)
+     - Extent
+     - Contents
+   * - port band
+     - y 0 to 10 um
+     - input and output registers of every south interface, the skid and the
+       conflict pick
+   * - crossbar band
+     - y 10 to 32 um
+     - bit-sliced read crossbar, 64 columns of eight 16:1 selects, one
+       column per data bit above its 8 pins
+   * - bank row
+     - y 32 to 66 um
+     - 16 vertex banks in 8 mirrored pairs (MY then R0), pins facing a shared
+       7 um channel that holds both banks' read-data registers and input
+       drivers
+   * - west corridor
+     - x 0 to 20 um
+     - patch path north, index path south, AHB slave and registers near the
+       west pins
+   * - datapath
+     - y 66 um to the north edge
+     - lanes and write crossbar directly above the bank row, then scan,
+       topology, factor unit and intake, with the index ring (4 macros) and
+       the patch queue (2 macros) in the north-west
+
+The port band holds about 960 port registers and 190 skid flops, about
+420 um2 of flops and 300 um2 of logic in 2,360 um2, so 10 um is ample.
+
+The crossbar band is sized from its wiring. A vertical cut through its
+centre is crossed by every bank-to-column net whose bank and column lie on
+opposite sides. With 8 banks and 32 columns on each side that is 8 x 64 =
+512 nets, and with the column group shifted east of the bank row, as the pin
+order places it, up to about 600. The 128 per-bank address and enable nets
+run along the same band, so about 600 to 730 nets cross the centre. The
+horizontal layers give 208 tracks on M4 and 156 on M6 per 10 um of depth, and
+about 80 of the 259 M2 tracks are left over by the cells, about 440 usable
+tracks per 10 um or 44 per um. The 730 nets need 730 / 44 = 16.6 um, and at
+75% track use, which leaves room for the selects' own wiring, 22 um. The 512
+selects fill 58 to 70% of a 10 um band, and about 26 to 32% of the 22 um
+band.
+
+The bank row is 8 x (2 x 8.36 + 7) = 189.8 um wide and 33.6 um plus halo
+deep. It sits east of the west corridor, centred under the read pin group as
+far as the outline allows. The 7 um channels are shorter than the tap cells'
+row spacing, so a script places taps in every short row beside a macro.
+Macros stay in R0 or MY.
+
+The datapath band is 118 - 66 = 52 um deep, 12,272 um2 less the corridor
+(1,040 um2) and the six north-west macros (1,328 um2), which holds about
+29,500 cells or 4,800 um2 at about 48% density.
+
+
+Pin plan
+========
+
+Every wide interface is on the south edge on M5 and M7, in the primitive
+engine's pin order. AHB-Lite, clocks, resets and scan are on the west edge on
+M4 and M6. The north and east edges abut other cluster blocks and carry no
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 10 25
+
+   * - Order
+     - South pins, west to east
+     - Pins
+     - Note
+   * - 1
+     - ``patch_valid``, ``patch_ready``, ``patch_data[91:0]``
+     - 94
+     - beside the hull-shader queue
+   * - 2
+     - ``patch_tag_valid``, ``patch_tag_ready``, ``patch_tag_data[34:0]``
+     - 37
+     -
+   * - 3
+     - ``index_valid``, ``index_ready``, ``index_count[3:0]``,
+       ``index_data[191:0]``
+     - 198
+     -
+   * - 4
+     - ``vrd_data`` bits 0 to 31 of each lane, by bit: for bit ``k``,
+       ``vrd_data[64L+k]`` for lanes ``L`` = 0 to 7
+     - 256
+     - each crossbar column above its 8 pins
+   * - 5
+     - ``vreq_valid[7:0]``, ``vreq_slot[87:0]``, ``vreq_ready``,
+       ``vrel_valid``, ``vrel_ptr[10:0]``, ``vrd_valid[7:0]``
+     - 117
+     - centre of the read group
+   * - 6
+     - ``vrd_data`` bits 32 to 63 of each lane, by bit as in row 4
+     - 256
+     -
+
+That is 958 south pins on an edge of about 236 um, one pin per 0.25 um,
+alternating between M5 (0.048 um pitch) and M7 (0.064 um pitch), which leaves
+several free tracks between pins on each layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - West pins, south to north
+     - Ports
+     - Pins
+   * - y 10 to 50 um
+     - AHB-Lite slave ports
+     - 86
+   * - about y 55 um
+     - ``fabric_clk``, ``fabric_rst_n``
+     - 2
+   * - y 59 um (mid-height)
+     - ``core_clk``, ``core_rst_n`` beside it
+     - 2
+   * - y 70 to 100 um
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+
+
+Power grid and IR budget
+========================
+
+The grid has M1 and M2 followpins, M5 and M6 straps, a macro grid on M5 over
+each bank joining its M4 supply pins, M7 straps, and an M8 and M9 mesh whose
+M9 straps are the block's supply pins. Signals route on M2 to M7, and M8 and
+M9 carry power only.
+
+The static drop must stay within 2% of the supply on each rail. Sign-off
+measures it at the typical corner (0.7 V), so the limit is 14 mV. The load
+is 52 mW of macros and about 40 mW of logic, about 92 mW or 131 mA per rail.
+
+In a chip the drop of the chip grid down to our M9 pins adds to our own. We
+therefore design the block grid for 1.2% (8.4 mV) from its M9 pins, which is
+an effective resistance of about 8.4 mV / 131 mA = 64 mOhm per rail, and
+leave 0.8% (5.6 mV) to the chip grid above the block. Sign-off still holds
+the block alone to 2%. The macro power counts at the stated 2.5 and 1.0 mW
+through the derived macro views (see Memories).
+
+
+Clock plan
+==========
+
+``core_clk`` enters on the west edge at mid-height and runs a trunk on M5 and
+M6 to the centre of the bank row, where the tree for the flops begins. All 44
+macro clock pins (22 macros with ``rclk`` and ``wclk`` each) hang on an
+earlier tap of the trunk, so that they lead the flops by about 50 ps at SS.
+The lead gives stage ``n+3`` time and costs stage ``n+2`` the same amount,
+which both budgets above include.
+
+The same tap leads by only about 28 ps at FF. Hold at a macro input needs the
+launch to arrive 55 ps (50 ps hold with the 10% derate) plus 8 ps of
+uncertainty after the macro clock. A flop straight at the pin gives
+28 + 0.95 x 37 ps = 63 ps at FF before clock derates, and clock derates take
+about 10 ps more, so it misses by a few ps. We close hold at the macro pins at
+FF with the lead and at most a cell or two on each input.
+
+Port registers stay within 30 ps of the mean clock arrival. The sign-off
+limit is the larger of 5% of the period (44 ps) and 30 ps, which leaves
+14 ps of margin. ``fabric_clk`` stays in the west corridor with the AHB slave.
+
+
+Vt policy
+=========
+
+Synthesis and placement use LVT. SLVT is used only where timing repair needs
+it, and at most 25% of the cells may be SLVT. A script checks the share on
+the placed and the routed design.
+
+
+Scan
+====
+
+The design is full scan with SDFH flops. The flow's scan replacement fails
+on ASAP7, so our own script replaces the flops and stitches the chains in the
+database. There are 8 chains. Chains 0 to 6 are clocked by ``core_clk`` and
+balanced in length, and chain 7 by ``fabric_clk``, so no chain crosses a
+clock domain and no lock-up latch is needed. No chain ends on the first stage
+of a synchronizer.
+
+The RTL ties ``scan_out`` to 0. The flow connects each chain tail to its
+``scan_out`` bit through an AND with ``scan_en``, so ``scan_out`` is constant
+in ``func``. In ``shift`` the clock gates are held open through their test
+enable.
+
+
+Sign-off plan
+=============
+
+We sign off one level, ``laholm_tess``, flat, in modes ``func`` and
+``shift`` at the kit's SS, TT and FF corners, with the installed ``signoff``
+command and the locked limits. The bench reads every bank, shows the latency
+bound from the farthest bank, and runs a sustained workload that prints
+``FIGURE vertices_per_lane_cycle`` and ``FIGURE read_latency_cycles``.
+
+Our own scripts cover what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state Icarus run in which no control output is unknown after reset,
+* utilization, SLVT share, clock skew and insertion delay,
+* pin sides and order, macro orientation and routing layers.
+
+CI runs ``signoff run --only lock,design,bench``, with mutants from the first
+landing whose bench passes and coverage from RTL freeze on. It also runs the
+flow through global placement, ``signoff run --early`` on the placed database,
+and the script that holds the placed design to the floorplan and scan
+targets. ``make signoff`` rebuilds from a clean checkout to
+GDS and runs the whole command and the scripts.

@@ -8,6 +8,7 @@
     "rtl/tess_factor_decode.sv",
     "rtl/tess_factor_unit.sv",
     "rtl/tess_index_ring.sv",
+    "rtl/tess_lane_scale.sv",
     "rtl/tess_param_lane.sv",
     "rtl/tess_patch_intake.sv",
     "rtl/tess_ram_128x64.sv",

@@ -723,26 +723,26 @@ named clock that samples the new level of the pin.
      - at least 2 ``core_clk``
    * - ``t_rel``
      - release transfer to OCCUPANCY and issue test
-     - @MEASURED@ ``core_clk``
+     - 3 ``core_clk``
    * - ``t_core_in``
      - ``core_rst_n`` low to the core ports accepting nothing
-     - @MEASURED@ ``core_clk``
+     - 5 ``core_clk``
    * - ``t_core_out``
      - ``core_rst_n`` high to the first cycle in which the core ports may
        accept
-     - @MEASURED@ ``core_clk``
+     - 5 ``core_clk``
    * - ``t_err_in``
      - ``core_rst_n`` low to the AHB side answering ERROR
-     - @MEASURED@ ``fabric_clk``
+     - 1 ``fabric_clk``
    * - ``t_err_out``
      - ``core_rst_n`` high to the end of the ERROR window (at least 4)
-     - @MEASURED@ ``fabric_clk``
+     - 8 ``fabric_clk`` at 889 ps and 2.0 ns
    * - ``t_fab_out``
      - ``fabric_rst_n`` high to the end of the slave's internal reset
-     - @MEASURED@ ``fabric_clk``
+     - 4 ``fabric_clk`` (ERROR possible up to 8)
    * - ``t_ahb``
      - address phase of a word access to its completing cycle
-     - @MEASURED@ ``fabric_clk``
+     - 9 ``fabric_clk``
 
 
 Where requests meet

@@ -1,6 +1,6 @@
 // Isoline tessellator of one graphics processing cluster.
 module laholm_tess #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // clocks, resets and scan
   input  logic         core_clk,

@@ -49,15 +49,20 @@ module tess_index_ring (
   logic [3:0]          write_count;
   logic [11:0][15:0]   write_entry;
   logic [11:0]         write_pointer;    // entries written into the banks
+  logic [3:0]          write_offset;     // copy of write_pointer[3:0] for the rotation
 
+  // The rotation puts a heavy load on write_offset, so it has its own flops and the pointer
+  // bits that reach the read issue stay lightly loaded.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
       write_pointer <= 12'd0;
+      write_offset <= 4'd0;
     end else begin
       write_valid <= ix_valid;
       if (write_valid) begin
         write_pointer <= write_pointer + {8'd0, write_count};
+        write_offset <= write_offset + write_count;
       end
     end
   end
@@ -76,10 +81,7 @@ module tess_index_ring (
   // Window position p holds entry e with e[3:0] == p, so bank b takes positions 4b to 4b+3.
   logic [15:0][15:0]   write_window;
   logic [15:0]         write_lane_mask;
-  logic [3:0]          write_offset;
   logic [3:0]          write_lane [16];
-
-  assign write_offset = write_pointer[3:0];
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -91,47 +93,86 @@ module tess_index_ring (
 
   // READ ISSUE
   // A read issues only when the beat now in the bank outputs is sure to leave them at this edge.
+  // The readable count is a register of its own, so the decision starts from flops.
   logic [11:0]         read_pointer;     // entries read from the banks
+  logic [11:0]         readable;         // write_pointer - read_pointer
   logic                fetch_valid;      // bank outputs hold a beat
   logic [3:0]          fetch_count;
   logic [3:0]          fetch_offset;
   logic                skid_valid;
-  logic [11:0]         readable;
   logic [1:0]          write_cut;
   logic [4:0]          readable_low;
+  logic                issue_hold;
+  logic                issue_full;
   logic [3:0]          issue_count;
   logic                issue;
-  logic [3:0]          issue_end;
 
   // The word that the write stage starts in is read only in a cycle without a write, so its
   // entries leave one cycle later. The stage's last word never meets the reader one lap later,
   // because that would need a nearly full ring with under three entries issued and not sent.
-  assign readable = write_pointer - read_pointer;
   assign write_cut = write_valid ? write_pointer[1:0] : 2'd0;
   assign readable_low = {1'b0, readable[3:0]} - {3'd0, write_cut};
 
+  assign issue_hold = (fetch_valid & skid_valid) | ((readable[11:4] == 8'd0) & readable_low[4]);
+  assign issue_full = (readable[11:4] != 8'd0) | (readable_low[3:0] >= 4'd12);
+  assign issue_count = issue_hold ? 4'd0 : (issue_full ? 4'd12 : readable_low[3:0]);
+  assign issue = issue_count != 4'd0;
+
+  // POINTER UPDATE
+  // No adder waits for the issue count. A partial beat takes readable - write_cut entries,
+  // which moves the read pointer to write_pointer - write_cut, so every candidate is formed
+  // from flops and the decision only selects one.
+  logic [4:0]          write_step;
+  logic [11:0]         write_step_less;
+  logic [11:0]         read_pointer_full;
+  logic [11:0]         read_pointer_cut;
+  logic [11:0]         readable_hold;
+  logic [11:0]         readable_full;
+  logic [11:0]         readable_cut;
+  logic [11:0]         read_pointer_next;
+  logic [11:0]         readable_next;
+
+  assign write_step = write_valid ? {1'b0, write_count} : 5'd0;
+  assign write_step_less = {7'd0, write_step} - 12'd12;
+  assign read_pointer_full = read_pointer + 12'd12;
+  assign read_pointer_cut = {write_pointer[11:2], write_valid ? 2'b00 : write_pointer[1:0]};
+  assign readable_hold = readable + {7'd0, write_step};
+  assign readable_full = readable + write_step_less;
+  assign readable_cut = {7'd0, write_step} + {10'd0, write_cut};
+
   always_comb begin
-    if (fetch_valid & skid_valid) begin
-      issue_count = 4'd0;
-    end else if (readable[11:4] != 8'd0) begin
-      issue_count = 4'd12;
-    end else if (readable_low[4]) begin
-      issue_count = 4'd0;
-    end else if (readable_low[3:0] >= 4'd12) begin
-      issue_count = 4'd12;
+    if (issue_hold) begin
+      read_pointer_next = read_pointer;
+      readable_next = readable_hold;
+    end else if (issue_full) begin
+      read_pointer_next = read_pointer_full;
+      readable_next = readable_full;
     end else begin
-      issue_count = readable_low[3:0];
+      read_pointer_next = read_pointer_cut;
+      readable_next = readable_cut;
     end
   end
-
-  assign issue = issue_count != 4'd0;
-  assign issue_end = {2'b00, read_pointer[1:0]} + issue_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 12'd0;
+      readable <= 12'd0;
     end else begin
-      read_pointer <= read_pointer + {8'd0, issue_count};
+      read_pointer <= read_pointer_next;
+      readable <= readable_next;
+    end
+  end
+
+  // READ ENABLES
+  // Bank b holds the beat's word s = b - read_pointer[3:2], which is needed when the issue count
+  // passes 4s - read_pointer[1:0]. The thresholds come from flops only.
+  logic [3:0][1:0]     read_word;
+  logic [3:0][3:0]     read_need;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_word[b] = 2'(b) - read_pointer[3:2];
+      read_need[b] = (read_word[b] == 2'd0) ? 4'd0 : {read_word[b], 2'b00} - {2'b00, read_pointer[1:0]};
     end
   end
 
@@ -145,7 +186,7 @@ module tess_index_ring (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read_enable[b] = issue & ({2'(b) - read_pointer[3:2], 2'b00} < issue_end);
+      bank_read_enable[b] = issue_count > read_need[b];
       bank_read_address[b] = read_pointer[10:4] + {6'd0, 2'(b) < read_pointer[3:2]};
       bank_write_enable[b] = |write_lane_mask[4*b +: 4];
       bank_write_address[b] = write_pointer[10:4] + {6'd0, 2'(b) < write_pointer[3:2]};
@@ -292,7 +333,9 @@ module tess_index_ring (
     if (!rst) begin
       assert (!ix_valid | ((ix_count != 4'd0) & (ix_count <= 4'd12)));
       assert (occupancy_next <= 12'd2048);
-      assert ((write_pointer - read_pointer) <= 12'd2048);
+      assert (readable == (write_pointer - read_pointer));
+      assert (readable <= 12'd2048);
+      assert (write_offset == write_pointer[3:0]);
       for (int b = 0; b < 4; b++) begin
         assert (!(bank_read_enable[b] & bank_write_enable[b] & (bank_read_address[b] == bank_write_address[b])));
       end

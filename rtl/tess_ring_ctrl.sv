@@ -63,24 +63,34 @@ module tess_ring_ctrl #(
   end
 
   // ALLOCATION
-  // Carry select on the upper bits, because the batch size is known late in the cycle.
+  // Carry select on the upper bits, because the batch size is known late in the cycle. The
+  // incremented upper bits are a register of their own, formed from the previous cycle's
+  // pointer, so that synthesis cannot fold the increment behind the late carry. It is never
+  // stale when used: a batch of at most 8 slots cannot carry out of the low bits in two
+  // consecutive cycles.
   logic [6:0] alloc_upper_next;
   logic [4:0] alloc_lower_sum;
 
-  assign alloc_upper_next = alloc_ptr[10:4] + 7'd1;
   assign alloc_lower_sum = {1'b0, alloc_ptr[3:0]} + {1'b0, issue_count};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ptr <= '0;
-    end else if (issue_valid) begin
-      alloc_ptr[3:0] <= alloc_lower_sum[3:0];
-      alloc_ptr[10:4] <= alloc_lower_sum[4] ? alloc_upper_next : alloc_ptr[10:4];
+      alloc_upper_next <= 7'd1;
+    end else begin
+      alloc_upper_next <= alloc_ptr[10:4] + 7'd1;
+      if (issue_valid) begin
+        alloc_ptr[3:0] <= alloc_lower_sum[3:0];
+        alloc_ptr[10:4] <= alloc_lower_sum[4] ? alloc_upper_next : alloc_ptr[10:4];
+      end
     end
   end
 
   // RELEASE
   // The pin values are registered first, then checked against the live slots.
+  // port_open rises with the other core ports' ready flags, so a release offered
+  // in the last cycle of reset is ignored like any other transfer.
+  logic        port_open;
   logic        release_valid;
   logic [10:0] release_ptr;
   logic [10:0] release_distance;
@@ -88,10 +98,12 @@ module tess_ring_ctrl #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_open <= 1'b0;
       release_valid <= 1'b0;
       release_ptr <= '0;
     end else begin
-      release_valid <= vrel_valid;
+      port_open <= 1'b1;
+      release_valid <= vrel_valid && port_open;
       release_ptr <= vrel_ptr;
     end
   end
@@ -122,6 +134,9 @@ module tess_ring_ctrl #(
 
   // CHECKS
   always_ff @(posedge clk) begin
+    if (!rst && issue_valid && alloc_lower_sum[4]) begin
+      assert (alloc_upper_next == alloc_ptr[10:4] + 7'd1);
+    end
     if (!rst && issue_valid) begin
       assert (12'(occupancy) + 12'(issue_count) <= 12'($past(occupancy_limit)) + 12'(LANES));
       assert (12'(occupancy) + 12'(issue_count) <= 12'd2047);

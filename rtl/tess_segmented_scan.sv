@@ -46,225 +46,349 @@ module tess_segmented_scan #(
   // Every batch reserves the most index entries it can produce: one per vertex and one restart per line end.
   localparam int BATCH_ENTRIES = LANES + (LANES + 1) / 2;
 
-  // Position of a vertex after stepping a line position forward by up to 8 vertices.
-  // Returns {last, line[6:0], column[6:0]}. At most four line wraps are possible (2-vertex lines).
-  function automatic logic [14:0] advance(
-    input logic [6:0] line,
-    input logic [6:0] column,
-    input logic [3:0] offset,
-    input logic [6:0] length,
-    input logic [7:0] length_3
-  );
-    logic [8:0] multiple_1;
-    logic [8:0] multiple_2;
-    logic [8:0] multiple_3;
-    logic [8:0] multiple_4;
-    logic [8:0] sum;
-    logic [8:0] sum_next;
-    logic [3:0] wrap;
-    logic [8:0] wrap_base;
-    logic [8:0] new_column;
-    logic [6:0] new_line;
-    logic       last;
+  // Vertex counts of up to three window entries are kept as one-hot codes up to this value.
+  // Larger sums only ever compare against thresholds of at most 2*LANES.
+  localparam int SPAN = 2 * LANES;
 
-    multiple_1 = {2'b00, length};
-    multiple_2 = {1'b0, length, 1'b0};
-    multiple_3 = {1'b0, length_3};
-    multiple_4 = {length, 2'b00};
-    sum = {2'b00, column} + {5'b00000, offset};
-    sum_next = {2'b00, column} + {5'b00000, offset} + 9'd1;
-
-    wrap[0] = sum >= multiple_1;
-    wrap[1] = sum >= multiple_2;
-    wrap[2] = sum >= multiple_3;
-    wrap[3] = sum >= multiple_4;
-
-    wrap_base = '0;
-    if (wrap[3]) begin
-      wrap_base = multiple_4;
-    end else if (wrap[2]) begin
-      wrap_base = multiple_3;
-    end else if (wrap[1]) begin
-      wrap_base = multiple_2;
-    end else if (wrap[0]) begin
-      wrap_base = multiple_1;
+  // Sum code: bit s set for a value of s, bit SPAN+1 for any larger value.
+  function automatic logic [SPAN+1:0] span_code(input logic [13:0] value);
+    logic [SPAN+1:0] code;
+    for (int s = 0; s <= SPAN; s++) begin
+      code[s] = value == 14'(s);
     end
-
-    new_column = sum - wrap_base;
-    new_line = line + 7'(wrap[0]) + 7'(wrap[1]) + 7'(wrap[2]) + 7'(wrap[3]);
-    last = (sum_next == multiple_1) | (sum_next == multiple_2) | (sum_next == multiple_3) | (sum_next == multiple_4);
-    return {last, new_line, new_column[6:0]};
+    code[SPAN+1] = value > 14'(SPAN);
+    return code;
   endfunction
 
-  // WINDOW OF DECODED PATCHES
-  // The head patch keeps its own remaining count. The other entries hold their vertex count
-  // less LANES with precomputed upper bits and flags, so that the window's recurrence never
-  // waits for a wide adder.
-  logic [1:0]  head;                    // physical entry of the oldest patch
-  logic [2:0]  count;                   // patches held, 0..4
-  logic [3:0]  segment_valid;           // thermometer of count
-  logic [1:0]  segment_entry [4];       // physical entry of each segment, head + k
-  logic [3:0]  vertices_saturated [4];  // vertex count limited to 15
-  logic [12:0] vertices_less [4];       // vertex count - LANES
-  logic [8:0]  vertices_less_upper [4]; // bits 12:4 of vertex count - LANES, plus 1
-  logic        vertices_large [4];      // vertex count - LANES of 14 or more
-  logic [6:0]  line_length [4];         // detail + 1
-  logic [7:0]  line_length_3 [4];
-  logic [31:0] rcp_detail [4];
-  logic [31:0] rcp_density [4];
-  logic [12:0] head_remaining;
-  logic [3:0]  head_saturated;
-
-  logic        accept;
-  logic [1:0]  tail;
-  logic [6:0]  new_length;
-  logic [12:0] new_vertices;
-  logic [12:0] new_less;
-  logic [3:0]  new_saturated;
-
-  assign dp_ready = !rst && (count != 3'd4);
-  assign accept = dp_valid && dp_ready;
-  assign tail = head + count[1:0];
-  assign new_length = dp_detail + 7'd1;
-  assign new_vertices = dp_density * new_length;
-  assign new_less = new_vertices - 13'(LANES);
-  assign new_saturated = (new_vertices[12:4] != '0) ? 4'd15 : new_vertices[3:0];
-
-  // SEGMENTS IN ISSUE ORDER
-  logic [3:0] segment_vertices [4];     // remaining count saturated at 15
-  logic [5:0] prefix [5];               // first lane of each segment
-  logic [3:0] retire;
-  logic [2:0] retired;
-  logic [3:0] batch_count;
-  logic       index_room;
-  logic       issue;
-
-  always_comb begin
-    segment_vertices[0] = segment_valid[0] ? head_saturated : 4'd0;
-    for (int s = 1; s < 4; s++) begin
-      segment_vertices[s] = segment_valid[s] ? vertices_saturated[segment_entry[s]] : 4'd0;
-    end
-
-    prefix[0] = '0;
-    prefix[1] = 6'(segment_vertices[0]);
-    prefix[2] = 6'(segment_vertices[0]) + 6'(segment_vertices[1]);
-    prefix[3] = 6'(segment_vertices[0]) + 6'(segment_vertices[1]) + 6'(segment_vertices[2]);
-    prefix[4] = 6'(segment_vertices[0]) + 6'(segment_vertices[1]) + 6'(segment_vertices[2]) + 6'(segment_vertices[3]);
-
-    for (int s = 0; s < 4; s++) begin
-      retire[s] = segment_valid[s] && (prefix[s + 1] <= 6'(LANES));
-    end
-    retired = 3'(retire[0]) + 3'(retire[1]) + 3'(retire[2]) + 3'(retire[3]);
-
-    if (prefix[4] > 6'(LANES)) begin
-      batch_count = 4'(LANES);
-    end else begin
-      batch_count = prefix[4][3:0];
-    end
-  end
-
-  assign issue = segment_valid[0] && vertex_room && index_room;
-  assign issue_valid = issue;
-  assign issue_count = batch_count;
-
-  // NEW HEAD CANDIDATES
-  // Segment k becomes the head when the k segments before it retire. Its remaining count is
-  // then its vertex count less the lanes left to it, LANES - prefix[k], formed by a 4-bit add
-  // with a carry select.
-  logic [3:0]  new_head;                // one-hot, segment that becomes the head
-  logic [12:0] candidate_remaining [4];
-  logic [3:0]  candidate_saturated [4];
-  logic [12:0] continued_remaining;
-  logic [3:0]  continued_saturated;
-
-  assign new_head[0] = !retire[0];
-  assign new_head[1] = retire[0] && !retire[1] && segment_valid[1];
-  assign new_head[2] = retire[1] && !retire[2] && segment_valid[2];
-  assign new_head[3] = retire[2] && !retire[3] && segment_valid[3];
-
-  always_comb begin
-    candidate_remaining[0] = '0;
-    candidate_saturated[0] = '0;
-    for (int k = 1; k < 4; k++) begin
-      logic [1:0]  entry;
-      logic [4:0]  low;
-      logic [5:0]  short_remaining;
-      entry = segment_entry[k];
-      low = {1'b0, vertices_less[entry][3:0]} + {1'b0, prefix[k][3:0]};
-      candidate_remaining[k][3:0] = low[3:0];
-      candidate_remaining[k][12:4] = low[4] ? vertices_less_upper[entry] : vertices_less[entry][12:4];
-      short_remaining = vertices_less[entry][5:0] + prefix[k];
-      if (vertices_large[entry] || short_remaining >= 6'd15) begin
-        candidate_saturated[k] = 4'd15;
-      end else begin
-        candidate_saturated[k] = short_remaining[3:0];
+  // Sum code of the sum of two values given as sum codes.
+  function automatic logic [SPAN+1:0] span_add(input logic [SPAN+1:0] first, input logic [SPAN+1:0] second);
+    logic [SPAN+1:0] code;
+    code = '0;
+    for (int y = 0; y <= SPAN; y++) begin
+      for (int a = 0; a <= y; a++) begin
+        code[y] = code[y] | (first[a] & second[y - a]);
       end
     end
+    code[SPAN+1] = code[SPAN:0] == '0;
+    return code;
+  endfunction
 
-    continued_remaining = head_remaining - 13'(LANES);
-    continued_saturated = (continued_remaining[12:4] != '0) ? 4'd15 : continued_remaining[3:0];
-  end
+  // Length of the run of ones at the bottom of a lane mask.
+  function automatic logic [3:0] low_ones(input logic [LANES-1:0] mask);
+    logic [3:0] total;
+    total = '0;
+    for (int c = 1; c < LANES; c++) begin
+      if (mask[c - 1] && !mask[c]) begin
+        total = total | 4'(c);
+      end
+    end
+    if (mask[LANES-1]) begin
+      total = total | 4'(LANES);
+    end
+    return total;
+  endfunction
 
-  // WINDOW UPDATE
-  logic [2:0] kept;
-  logic [2:0] count_next;
+  // Splits a position along a line into {last, wraps (one-hot, 0..4), column[6:0]}. The position
+  // is less than five line lengths (lines of at least 2 vertices, steps of at most 8).
+  function automatic logic [12:0] wrap_line(input logic [7:0] position, input logic [6:0] length, input logic [7:0] length_3);
+    logic [9:0] rest [5];
+    logic [4:0] fits;
+    logic [4:0] last;
+    logic [4:0] wraps;
+    logic [6:0] column;
+    logic       is_last;
 
-  assign kept = count - (issue ? retired : 3'd0);
-  assign count_next = kept + 3'(accept);
+    rest[0] = {2'b00, position};
+    rest[1] = {2'b00, position} - {3'b000, length};
+    rest[2] = {2'b00, position} - {2'b00, length, 1'b0};
+    rest[3] = {2'b00, position} - {2'b00, length_3};
+    rest[4] = {2'b00, position} - {1'b0, length, 2'b00};
+    for (int k = 0; k < 5; k++) begin
+      fits[k] = !rest[k][9];
+      last[k] = rest[k] == {3'b000, length - 7'd1};
+    end
+
+    column = '0;
+    is_last = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      wraps[k] = fits[k] && (k == 4 || !fits[(k + 1) % 5]);
+      column = column | ({7{wraps[k]}} & rest[k][6:0]);
+      is_last = is_last | (wraps[k] & last[k]);
+    end
+    return {is_last, wraps, column};
+  endfunction
+
+  // INTAKE
+  // A decoded patch passes two registers on its way into the window. The first holds the
+  // partial products of its vertex count, density * (detail + 1), the second the count itself.
+  logic        intake_valid;
+  logic [10:0] intake_low;             // density * detail[3:0]
+  logic [9:0]  intake_high;            // density * detail[6:4]
+  logic [6:0]  intake_density;
+  logic [6:0]  intake_length;
+  logic [31:0] intake_rcp_detail;
+  logic [31:0] intake_rcp_density;
+  logic        count_valid;
+  logic [12:0] count_vertices;
+  logic [6:0]  count_length;
+  logic [31:0] count_rcp_detail;
+  logic [31:0] count_rcp_density;
+  logic [3:0]  segment_valid;          // thermometer of the patches held
+  logic        accept;
+  logic        advance;
+  logic        move;
+
+  assign move = count_valid && !segment_valid[3];
+  assign advance = intake_valid && (!count_valid || move);
+  assign dp_ready = !rst && (!intake_valid || !count_valid || move);
+  assign accept = dp_valid && dp_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
-      count <= '0;
-      segment_valid <= '0;
-      for (int s = 0; s < 4; s++) begin
-        segment_entry[s] <= 2'(s);
-      end
+      intake_valid <= 1'b0;
+      count_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        head <= head + retired[1:0];
-        for (int s = 0; s < 4; s++) begin
-          segment_entry[s] <= head + retired[1:0] + 2'(s);
-        end
+      if (accept) begin
+        intake_valid <= 1'b1;
+      end else if (advance) begin
+        intake_valid <= 1'b0;
       end
-      count <= count_next;
-      for (int s = 0; s < 4; s++) begin
-        segment_valid[s] <= 3'(s) < count_next;
+      if (advance) begin
+        count_valid <= 1'b1;
+      end else if (move) begin
+        count_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && new_head[0]) begin
-      head_remaining <= continued_remaining;
-      head_saturated <= continued_saturated;
-    end else if (issue && new_head[1]) begin
-      head_remaining <= candidate_remaining[1];
-      head_saturated <= candidate_saturated[1];
-    end else if (issue && new_head[2]) begin
-      head_remaining <= candidate_remaining[2];
-      head_saturated <= candidate_saturated[2];
-    end else if (issue && new_head[3]) begin
-      head_remaining <= candidate_remaining[3];
-      head_saturated <= candidate_saturated[3];
-    end else if (accept && kept == 3'd0) begin
-      head_remaining <= new_vertices;
-      head_saturated <= new_saturated;
+    if (accept) begin
+      intake_low <= 11'(dp_density) * 11'(dp_detail[3:0]);
+      intake_high <= 10'(dp_density) * 10'(dp_detail[6:4]);
+      intake_density <= dp_density;
+      intake_length <= dp_detail + 7'd1;
+      intake_rcp_detail <= dp_rcp_detail;
+      intake_rcp_density <= dp_rcp_density;
+    end
+    if (advance) begin
+      count_vertices <= 13'(intake_low) + 13'({intake_high, 4'b0000}) + 13'(intake_density);
+      count_length <= intake_length;
+      count_rcp_detail <= intake_rcp_detail;
+      count_rcp_density <= intake_rcp_density;
+    end
+  end
+
+  // WINDOW ENTRIES
+  // Each entry keeps the sums over itself and the one or two entries after it, exactly (less
+  // LANES) and as sum codes. The sums are formed when an entry arrives, from copies of the two
+  // entries that arrived before it, so the window's recurrence only selects them.
+  logic [3:0]      head_onehot;
+  logic [1:0]      tail;
+  logic [12:0]     entry_excess [3][4];       // sum over 1..3 entries less LANES, mod 2^13
+  logic [8:0]      entry_excess_upper [3][4]; // bits 12:4 of the above plus one
+  logic [SPAN+1:0] entry_span [3][4];
+  logic [6:0]      entry_length [4];          // detail + 1
+  logic [7:0]      entry_length_3 [4];
+  logic [31:0]     entry_rcp_detail [4];
+  logic [31:0]     entry_rcp_density [4];
+
+  logic [12:0]     last_excess [2];           // latest arrival, and latest two together
+  logic [12:0]     last_excess_carry [2];     // the same plus 16
+  logic [SPAN+1:0] last_span [2];
+
+  logic [12:0]     arrival_excess [3];
+  logic [12:0]     arrival_excess_carry [3];
+  logic [SPAN+1:0] arrival_span [3];
+
+  always_comb begin
+    arrival_excess[0] = count_vertices - 13'(LANES);
+    arrival_excess_carry[0] = count_vertices + 13'(16 - LANES);
+    arrival_span[0] = span_code(14'(count_vertices));
+    for (int k = 1; k < 3; k++) begin
+      arrival_excess[k] = last_excess[k - 1] + count_vertices;
+      arrival_excess_carry[k] = last_excess_carry[k - 1] + count_vertices;
+      arrival_span[k] = span_add(last_span[k - 1], arrival_span[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      for (int k = 0; k < 2; k++) begin
+        last_excess[k] <= arrival_excess[k];
+        last_excess_carry[k] <= arrival_excess_carry[k];
+        last_span[k] <= arrival_span[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (accept && tail == 2'(e)) begin
-        vertices_saturated[e] <= new_saturated;
-        vertices_less[e] <= new_less;
-        vertices_less_upper[e] <= new_less[12:4] + 9'd1;
-        vertices_large[e] <= new_vertices >= 13'(LANES + 14);
-        line_length[e] <= new_length;
-        line_length_3[e] <= 8'(new_length) + {new_length, 1'b0};
-        rcp_detail[e] <= dp_rcp_detail;
-        rcp_density[e] <= dp_rcp_density;
+      for (int k = 0; k < 3; k++) begin
+        if (move && tail - 2'(k) == 2'(e)) begin
+          entry_excess[k][e] <= arrival_excess[k];
+          entry_excess_upper[k][e] <= arrival_excess_carry[k][12:4];
+          entry_span[k][e] <= arrival_span[k];
+        end
       end
+      if (move && tail == 2'(e)) begin
+        entry_length[e] <= count_length;
+        entry_length_3[e] <= 8'(count_length) + {count_length, 1'b0};
+        entry_rcp_detail[e] <= count_rcp_detail;
+        entry_rcp_density[e] <= count_rcp_density;
+      end
+    end
+  end
+
+  // HEAD STATE
+  // The head patch's remaining count is kept exactly and as a thermometer up to LANES.
+  logic [12:0]     head_remaining;
+  logic [LANES:1]  head_within;             // head_within[x]: remaining count <= x
+
+  // SEGMENT SUMS
+  // reach[k][y] is set when the head's remaining count plus the next k segments fits in y lanes.
+  logic [SPAN+1:0] span [1:3];
+  logic [12:0]     span_excess [1:3];
+  logic [8:0]      span_excess_upper [1:3];
+  logic [SPAN:0]   reach [4];
+
+  always_comb begin
+    for (int k = 1; k <= 3; k++) begin
+      span[k] = '0;
+      span_excess[k] = '0;
+      span_excess_upper[k] = '0;
+      for (int e = 0; e < 4; e++) begin
+        span[k] = span[k] | ({(SPAN + 2){head_onehot[e]}} & entry_span[k - 1][(e + 1) % 4]);
+        span_excess[k] = span_excess[k] | ({13{head_onehot[e]}} & entry_excess[k - 1][(e + 1) % 4]);
+        span_excess_upper[k] = span_excess_upper[k] | ({9{head_onehot[e]}} & entry_excess_upper[k - 1][(e + 1) % 4]);
+      end
+    end
+
+    reach[0] = '0;
+    for (int y = 1; y <= SPAN; y++) begin
+      reach[0][y] = head_within[(y < LANES) ? y : LANES];
+    end
+    for (int k = 1; k <= 3; k++) begin
+      reach[k] = '0;
+      for (int y = 3; y <= SPAN; y++) begin
+        for (int s = 2; s < y; s++) begin
+          reach[k][y] = reach[k][y] | (span[k][s] & head_within[(y - s < LANES) ? y - s : LANES]);
+        end
+      end
+    end
+  end
+
+  // ISSUE DECISION
+  logic       index_room;
+  logic       issue;
+  logic [3:0] retire;
+  logic [4:0] retired;                     // one-hot count of segments retired
+  logic [3:0] valid_left;
+  logic [3:0] last_segment;
+  logic [LANES-1:0] lane_take;
+
+  assign issue = segment_valid[0] && vertex_room && index_room;
+  assign issue_valid = issue;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      retire[k] = segment_valid[k] && reach[k][LANES];
+    end
+    retired[0] = !issue || !retire[0];
+    for (int k = 1; k < 4; k++) begin
+      retired[k] = issue && retire[k - 1] && !retire[k];
+    end
+    retired[4] = issue && retire[3];
+
+    for (int j = 0; j < 4; j++) begin
+      valid_left[j] = 1'b0;
+      for (int m = 0; m + j < 4; m++) begin
+        valid_left[j] = valid_left[j] | (retired[m] & segment_valid[m + j]);
+      end
+    end
+
+    // a lane is taken when the segments held reach past it
+    for (int k = 0; k < 4; k++) begin
+      last_segment[k] = segment_valid[k] && (k == 3 || !segment_valid[(k + 1) % 4]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_take[l] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        lane_take[l] = lane_take[l] | (last_segment[k] & !reach[k][l]);
+      end
+    end
+  end
+
+  assign issue_count = low_ones(lane_take);
+
+  // NEXT HEAD
+  logic [4:0]     head_source;               // hold, continue, segment 1..3; else intake
+  logic [12:0]    next_remaining [1:3];
+  logic [12:0]    continued_remaining;
+  logic [LANES:1] continued_within;
+  logic [LANES:1] arrival_within;
+
+  always_comb begin
+    head_source[0] = !issue && segment_valid[0];
+    head_source[1] = issue && !retire[0];
+    for (int k = 1; k < 4; k++) begin
+      head_source[k + 1] = retired[k] && segment_valid[k];
+    end
+
+    for (int k = 1; k <= 3; k++) begin
+      logic [4:0] low;
+      low = {1'b0, span_excess[k][3:0]} + {1'b0, head_remaining[3:0]};
+      next_remaining[k][3:0] = low[3:0];
+      next_remaining[k][12:4] = low[4] ? span_excess_upper[k] : span_excess[k][12:4];
+    end
+
+    continued_remaining = head_remaining - 13'(LANES);
+    for (int x = 1; x <= LANES; x++) begin
+      continued_within[x] = head_remaining <= 13'(x + LANES);
+      arrival_within[x] = count_vertices <= 13'(x);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_source[0]) begin
+      head_remaining <= head_remaining;
+      head_within <= head_within;
+    end else if (head_source[1]) begin
+      head_remaining <= continued_remaining;
+      head_within <= continued_within;
+    end else if (head_source[2]) begin
+      head_remaining <= next_remaining[1];
+      head_within <= reach[1][SPAN:LANES+1];
+    end else if (head_source[3]) begin
+      head_remaining <= next_remaining[2];
+      head_within <= reach[2][SPAN:LANES+1];
+    end else if (head_source[4]) begin
+      head_remaining <= next_remaining[3];
+      head_within <= reach[3][SPAN:LANES+1];
+    end else begin
+      head_remaining <= count_vertices;
+      head_within <= arrival_within;
+    end
+  end
+
+  // WINDOW UPDATE
+  logic [3:0] next_head_onehot;
+
+  always_comb begin
+    next_head_onehot = '0;
+    for (int m = 0; m < 5; m++) begin
+      next_head_onehot = next_head_onehot | ({4{retired[m]}} & 4'({head_onehot, head_onehot} >> (4 - m % 4)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_onehot <= 4'b0001;
+      tail <= '0;
+      segment_valid <= '0;
+    end else begin
+      head_onehot <= next_head_onehot;
+      tail <= tail + 2'(move);
+      segment_valid <= move ? {valid_left[2:0], 1'b1} : valid_left;
     end
   end
 
@@ -294,18 +418,34 @@ module tess_segmented_scan #(
   end
 
   // BATCH REGISTERS
+  // Segment k starts at lane start[k]. Lanes from start[1] on belong to segment 1 and so on.
   logic             batch_issued;
-  logic [3:0]       batch_size;
-  logic [10:0]      batch_slot;
-  logic [5:0]       batch_prefix [4];
-  logic [1:0]       batch_head_entry;
+  logic [LANES-1:0] batch_take;
+  logic [LANES-1:0] batch_bound [3];         // bound[k][l]: lane l lies beyond segment k
+  logic [3:0]       batch_start [1:3];
+  logic [3:0]       batch_head_onehot;
   logic             batch_continue;
-  logic [1:0]       batch_new_entry;
-  logic [3:0]       batch_new_offset;
-  logic [6:0]       segment_length [4];   // window entries as issued, by physical entry
-  logic [7:0]       segment_length_3 [4];
-  logic [31:0]      segment_rcp_detail [4];
-  logic [31:0]      segment_rcp_density [4];
+  logic [3:0]       batch_new_offset;         // lanes given to a new head
+  logic [10:0]      batch_slot;
+  logic [6:0]       batch_step_length;        // line length of the head after the batch
+  logic [7:0]       batch_step_length_3;
+  logic [LANES-1:0] new_lanes;
+  logic [6:0]       next_length;
+  logic [7:0]       next_length_3;
+
+  always_comb begin
+    next_length = '0;
+    next_length_3 = '0;
+    for (int e = 0; e < 4; e++) begin
+      next_length = next_length | ({7{next_head_onehot[e]}} & entry_length[e]);
+      next_length_3 = next_length_3 | ({8{next_head_onehot[e]}} & entry_length_3[e]);
+    end
+
+    new_lanes = '0;
+    for (int k = 1; k < 4; k++) begin
+      new_lanes = new_lanes | ({LANES{retired[k] & segment_valid[k]}} & reach[k - 1][LANES-1:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,90 +457,150 @@ module tess_segmented_scan #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      batch_size <= batch_count;
+      batch_take <= lane_take;
+      for (int k = 0; k < 3; k++) begin
+        batch_bound[k] <= reach[k][LANES-1:0];
+        batch_start[k + 1] <= low_ones(~reach[k][LANES-1:0]);
+      end
+      batch_head_onehot <= head_onehot;
+      batch_continue <= !retire[0];
+      batch_new_offset <= 4'(LANES) - low_ones(~new_lanes);
       batch_slot <= alloc_ptr;
-      batch_head_entry <= head;
-      batch_continue <= new_head[0];
-      batch_new_entry <= head + retired[1:0];
-      for (int s = 1; s < 4; s++) begin
-        batch_prefix[s] <= prefix[s];
-      end
-      if (retired < count) begin
-        batch_new_offset <= 4'(6'(LANES) - prefix[retired]);
-      end else begin
-        batch_new_offset <= '0;
-      end
-      for (int s = 0; s < 4; s++) begin
-        segment_length[s] <= line_length[s];
-        segment_length_3[s] <= line_length_3[s];
-        segment_rcp_detail[s] <= rcp_detail[s];
-        segment_rcp_density[s] <= rcp_density[s];
-      end
+      batch_step_length <= next_length;
+      batch_step_length_3 <= next_length_3;
     end
   end
 
-  // LANE ASSIGNMENT
-  // A lane belongs to the last segment that starts at or below it.
-  logic [1:0] lane_entry [LANES];
-  logic       lane_in_head [LANES];
-  logic [3:0] lane_offset [LANES];
+  // LANE PLACEMENT
+  // Each lane finds its segment and its step from the segment's first vertex. The head patch's
+  // position (line and column of its next vertex) is tracked here, one cycle behind the window.
+  logic [6:0] head_line;
+  logic [6:0] head_column;
+
+  logic [3:0]  lane_segment [LANES];
+  logic [3:0]  lane_entry [LANES];
+  logic [7:0]  lane_position [LANES];
+  logic [6:0]  lane_length [LANES];
+  logic [7:0]  lane_length_3 [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_entry[l] = batch_head_entry;
-      lane_in_head[l] = 1'b1;
-      lane_offset[l] = 4'(l);
-      for (int s = 1; s < 4; s++) begin
-        if (batch_prefix[s] <= 6'(l)) begin
-          lane_entry[l] = batch_head_entry + 2'(s);
-          lane_in_head[l] = 1'b0;
-          lane_offset[l] = 4'(6'(l) - batch_prefix[s]);
-        end
+      logic [3:0] offset;
+      lane_segment[l][0] = !batch_bound[0][l];
+      lane_segment[l][1] = batch_bound[0][l] && !batch_bound[1][l];
+      lane_segment[l][2] = batch_bound[0][l] && batch_bound[1][l] && !batch_bound[2][l];
+      lane_segment[l][3] = batch_bound[0][l] && batch_bound[1][l] && batch_bound[2][l];
+
+      lane_entry[l] = '0;
+      offset = '0;
+      for (int s = 0; s < 4; s++) begin
+        lane_entry[l] = lane_entry[l] | ({4{lane_segment[l][s]}} & 4'({batch_head_onehot, batch_head_onehot} >> (4 - s)));
       end
+      lane_length[l] = '0;
+      lane_length_3[l] = '0;
+      for (int e = 0; e < 4; e++) begin
+        lane_length[l] = lane_length[l] | ({7{lane_entry[l][e]}} & entry_length[e]);
+        lane_length_3[l] = lane_length_3[l] | ({8{lane_entry[l][e]}} & entry_length_3[e]);
+      end
+      for (int s = 1; s < 4; s++) begin
+        offset = offset | ({4{lane_segment[l][s]}} & (4'(l) - batch_start[s]));
+      end
+      lane_position[l] = lane_segment[l][0] ? 8'(head_column) + 8'(l) : 8'(offset);
     end
   end
 
-  // HEAD POSITION TRACKING
-  // The head patch's line and column lag the window by one cycle, so the division into lines
-  // stays out of the window's recurrence. A new head with no lanes taken starts at line 0,
-  // column 0 even when it has not arrived yet and its entry holds stale lengths.
-  logic [6:0]  head_line;
-  logic [6:0]  head_column;
-  logic [14:0] head_continued;
-  logic [14:0] head_started;
+  // head position after the batch
+  logic [12:0] step_result;
+  logic [7:0]  step_position;
+  logic [6:0]  step_line;
+  logic        step_restart;
 
-  assign head_continued = advance(head_line, head_column, 4'(LANES), segment_length[batch_head_entry], segment_length_3[batch_head_entry]);
-  assign head_started = advance(7'd0, 7'd0, batch_new_offset, segment_length[batch_new_entry], segment_length_3[batch_new_entry]);
+  always_comb begin
+    step_position = batch_continue ? 8'(head_column) + 8'(LANES) : 8'(batch_new_offset);
+    step_result = wrap_line(step_position, batch_step_length, batch_step_length_3);
+
+    step_line = '0;
+    for (int k = 0; k < 5; k++) begin
+      step_line = step_line | ({7{step_result[7 + k]}} & ((batch_continue ? head_line : 7'd0) + 7'(k)));
+    end
+  end
+
+  // A new head with no lanes starts at line 0, column 0 even when its entry is still empty.
+  assign step_restart = !batch_continue && (batch_new_offset == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_line <= '0;
       head_column <= '0;
     end else if (batch_issued) begin
-      if (batch_continue) begin
-        head_line <= head_continued[13:7];
-        head_column <= head_continued[6:0];
-      end else if (batch_new_offset == '0) begin
-        head_line <= '0;
-        head_column <= '0;
-      end else begin
-        head_line <= head_started[13:7];
-        head_column <= head_started[6:0];
+      head_line <= step_restart ? 7'd0 : step_line;
+      head_column <= step_restart ? 7'd0 : step_result[6:0];
+    end
+  end
+
+  // PLACEMENT REGISTERS
+  // The window entries can be refilled from the cycle after placement, so the reciprocals of
+  // the batch's entries are copied here.
+  logic             place_valid;
+  logic [LANES-1:0] place_take;
+  logic [7:0]       place_position [LANES];
+  logic [3:0]       place_entry [LANES];
+  logic [6:0]       place_length [LANES];
+  logic [7:0]       place_length_3 [LANES];
+  logic [LANES-1:0] place_in_head;
+  logic [6:0]       place_line [5];           // head line plus 0..4 line wraps
+  logic [10:0]      place_slot;
+  logic [31:0]      segment_rcp_detail [4];
+  logic [31:0]      segment_rcp_density [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= batch_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_issued) begin
+      place_take <= batch_take;
+      for (int l = 0; l < LANES; l++) begin
+        place_position[l] <= lane_position[l];
+        place_entry[l] <= lane_entry[l];
+        place_length[l] <= lane_length[l];
+        place_length_3[l] <= lane_length_3[l];
+        place_in_head[l] <= lane_segment[l][0];
+      end
+      for (int k = 0; k < 5; k++) begin
+        place_line[k] <= head_line + 7'(k);
+      end
+      place_slot <= batch_slot;
+      for (int e = 0; e < 4; e++) begin
+        segment_rcp_detail[e] <= entry_rcp_detail[e];
+        segment_rcp_density[e] <= entry_rcp_density[e];
       end
     end
   end
 
   // LANE POSITIONS
-  logic [14:0] lane_position [LANES];
+  logic [12:0] lane_split [LANES];
+  logic [31:0] lane_rcp_detail [LANES];
+  logic [31:0] lane_rcp_density [LANES];
+  logic [6:0]  lane_line [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [1:0] entry;
-      entry = lane_entry[l];
-      if (lane_in_head[l]) begin
-        lane_position[l] = advance(head_line, head_column, lane_offset[l], segment_length[entry], segment_length_3[entry]);
-      end else begin
-        lane_position[l] = advance(7'd0, 7'd0, lane_offset[l], segment_length[entry], segment_length_3[entry]);
+      lane_rcp_detail[l] = '0;
+      lane_rcp_density[l] = '0;
+      for (int e = 0; e < 4; e++) begin
+        lane_rcp_detail[l] = lane_rcp_detail[l] | ({32{place_entry[l][e]}} & segment_rcp_detail[e]);
+        lane_rcp_density[l] = lane_rcp_density[l] | ({32{place_entry[l][e]}} & segment_rcp_density[e]);
+      end
+      lane_split[l] = wrap_line(place_position[l], place_length[l], place_length_3[l]);
+
+      lane_line[l] = '0;
+      for (int k = 0; k < 5; k++) begin
+        lane_line[l] = lane_line[l] | ({7{lane_split[l][7 + k]}} & (place_in_head[l] ? place_line[k] : 7'(k)));
       end
     end
   end
@@ -411,68 +611,83 @@ module tess_segmented_scan #(
       batch_valid <= 1'b0;
       lane_line_end <= '0;
     end else begin
-      batch_valid <= batch_issued;
+      batch_valid <= place_valid;
       for (int l = 0; l < LANES; l++) begin
-        lane_valid[l] <= batch_issued && (4'(l) < batch_size);
-        lane_line_end[l] <= batch_issued && (4'(l) < batch_size) && lane_position[l][14];
+        lane_valid[l] <= place_valid && place_take[l];
+        lane_line_end[l] <= place_valid && place_take[l] && lane_split[l][12];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (batch_issued) begin
-      batch_base <= batch_slot;
+    if (place_valid) begin
+      batch_base <= place_slot;
       for (int l = 0; l < LANES; l++) begin
-        lane_i[7*l +: 7] <= lane_position[l][13:7];
-        lane_j[7*l +: 7] <= lane_position[l][6:0];
-        lane_last[l] <= lane_position[l][14];
-        lane_rcp_d[32*l +: 32] <= segment_rcp_detail[lane_entry[l]];
-        lane_rcp_n[32*l +: 32] <= segment_rcp_density[lane_entry[l]];
+        lane_i[7*l +: 7] <= lane_line[l];
+        lane_j[7*l +: 7] <= lane_split[l][6:0];
+        lane_last[l] <= lane_split[l][12];
+        lane_rcp_d[32*l +: 32] <= lane_rcp_detail[l];
+        lane_rcp_n[32*l +: 32] <= lane_rcp_density[l];
       end
     end
   end
 
   // WRITE TIMING
-  // Follows the two stages of the parameter lanes.
-  logic        lane_stage_valid;
-  logic [10:0] lane_stage_base;
-  logic [3:0]  lane_stage_count;
+  // Follows the three register stages of the parameter lanes.
+  logic        partial_stage_valid;
+  logic [10:0] partial_stage_base;
+  logic [3:0]  partial_stage_count;
+  logic        aligned_stage_valid;
+  logic [10:0] aligned_stage_base;
+  logic [3:0]  aligned_stage_count;
   logic [3:0]  batch_lane_count;
 
   always_ff @(posedge clk) begin
-    if (batch_issued) begin
-      batch_lane_count <= batch_size;
+    if (place_valid) begin
+      batch_lane_count <= low_ones(place_take);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_stage_valid <= 1'b0;
+      partial_stage_valid <= 1'b0;
+      aligned_stage_valid <= 1'b0;
       wr_valid <= 1'b0;
       count_vertex <= '0;
     end else begin
-      lane_stage_valid <= batch_valid;
-      wr_valid <= lane_stage_valid;
-      count_vertex <= lane_stage_valid ? lane_stage_count : 4'd0;
+      partial_stage_valid <= batch_valid;
+      aligned_stage_valid <= partial_stage_valid;
+      wr_valid <= aligned_stage_valid;
+      count_vertex <= aligned_stage_valid ? aligned_stage_count : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (batch_valid) begin
-      lane_stage_base <= batch_base;
-      lane_stage_count <= batch_lane_count;
+      partial_stage_base <= batch_base;
+      partial_stage_count <= batch_lane_count;
     end
-    if (lane_stage_valid) begin
-      wr_base <= lane_stage_base;
+    if (partial_stage_valid) begin
+      aligned_stage_base <= partial_stage_base;
+      aligned_stage_count <= partial_stage_count;
+    end
+    if (aligned_stage_valid) begin
+      wr_base <= aligned_stage_base;
     end
   end
 
-  assign pipeline_empty = !segment_valid[0] && !batch_issued && !batch_valid && !lane_stage_valid && !wr_valid && (reserved == '0);
+  assign pipeline_empty = !intake_valid && !count_valid && !segment_valid[0] && !batch_issued && !place_valid && !batch_valid && !partial_stage_valid && !aligned_stage_valid && !wr_valid && (reserved == '0);
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst && issue) begin
-      assert (batch_count != 4'd0);
+      assert (issue_count != 4'd0);
+      assert (head_remaining != '0);
+    end
+    if (!rst && segment_valid[0]) begin
+      for (int x = 1; x <= LANES; x++) begin
+        assert (head_within[x] == (head_remaining <= 13'(x)));
+      end
     end
   end
 

@@ -42,10 +42,14 @@ module tess_tag_fifo (
 
   assign shifted = pop ? {35'd0, entries[139:35]} : entries;
 
+  // The new entry goes behind the ones kept. Each entry compares its own index, because Yosys
+  // mistranslated the variable part-select that wrote it.
   always_comb begin
     entries_next = shifted;
-    if (push) begin
-      entries_next[35 * count_left +: 35] = tag_data;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (push && (count_left == 3'(entry))) begin
+        entries_next[35*entry +: 35] = tag_data;
+      end
     end
   end
 

@@ -21,12 +21,13 @@ module tess_topology #(
   // CLOCK GATE
   logic delay_1_valid;
   logic delay_2_valid;
+  logic delay_3_valid;
   logic entry_valid;
   logic gated_clk;
 
   tess_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (batch_valid | delay_1_valid | delay_2_valid | entry_valid | rst),
+    .enable      (batch_valid | delay_1_valid | delay_2_valid | delay_3_valid | entry_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -36,24 +37,29 @@ module tess_topology #(
     if (rst) begin
       delay_1_valid <= 1'b0;
       delay_2_valid <= 1'b0;
+      delay_3_valid <= 1'b0;
       entry_valid <= 1'b0;
       ix_valid <= 1'b0;
     end else begin
       delay_1_valid <= batch_valid;
       delay_2_valid <= delay_1_valid;
-      entry_valid <= delay_2_valid;
+      delay_3_valid <= delay_2_valid;
+      entry_valid <= delay_3_valid;
       ix_valid <= entry_valid;
     end
   end
 
   // WAIT FOR THE VERTEX WRITE
-  // Two stages keep every entry at least two cycles behind its vertex on the write crossbar.
+  // Three stages keep every entry at least two cycles behind its vertex on the write crossbar.
   logic [10:0]      delay_1_base;
   logic [LANES-1:0] delay_1_lanes;
   logic [LANES-1:0] delay_1_ends;
   logic [10:0]      delay_2_base;
   logic [LANES-1:0] delay_2_lanes;
   logic [LANES-1:0] delay_2_ends;
+  logic [10:0]      delay_3_base;
+  logic [LANES-1:0] delay_3_lanes;
+  logic [LANES-1:0] delay_3_ends;
 
   always_ff @(posedge gated_clk) begin
     if (batch_valid) begin
@@ -66,6 +72,11 @@ module tess_topology #(
       delay_2_lanes <= delay_1_lanes;
       delay_2_ends <= delay_1_ends;
     end
+    if (delay_2_valid) begin
+      delay_3_base <= delay_2_base;
+      delay_3_lanes <= delay_2_lanes;
+      delay_3_ends <= delay_2_ends;
+    end
   end
 
   // SLOTS AND ENTRY POSITIONS
@@ -76,21 +87,21 @@ module tess_topology #(
   logic [3:0]       entry_count;
 
   always_ff @(posedge gated_clk) begin
-    if (delay_2_valid) begin
+    if (delay_3_valid) begin
       logic [3:0] position;
       logic [3:0] total;
       position = '0;
       total = '0;
       for (int l = 0; l < LANES; l++) begin
-        entry_slot[l] <= delay_2_base + 11'(l);
+        entry_slot[l] <= delay_3_base + 11'(l);
         entry_position[l] <= position;
-        position = position + 4'd1 + 4'(delay_2_ends[l]);
-        if (delay_2_lanes[l]) begin
-          total = total + 4'd1 + 4'(delay_2_ends[l]);
+        position = position + 4'd1 + 4'(delay_3_ends[l]);
+        if (delay_3_lanes[l]) begin
+          total = total + 4'd1 + 4'(delay_3_ends[l]);
         end
       end
-      entry_lanes <= delay_2_lanes;
-      entry_ends <= delay_2_ends;
+      entry_lanes <= delay_3_lanes;
+      entry_ends <= delay_3_ends;
       entry_count <= total;
     end
   end

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/laholm_tess.v"
-odb = "build/flow/final/laholm_tess.odb"
-gds = "build/flow/final/laholm_tess.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
@@ -22,13 +22,13 @@ sdc = ["constraints/laholm_tess_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "build/views/fakeregfile_128x64.lib" }
+lib = { typical = "build/flow/views/fakeregfile_128x64.lib" }
 model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { typical = "build/views/fakeregfile_32x46.lib" }
+lib = { typical = "build/flow/views/fakeregfile_32x46.lib" }
 model = ["sim/fakeregfile_32x46.v"]
 
 # SCAN

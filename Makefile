@@ -1,0 +1,104 @@
+PROJECT_DIR := $(CURDIR)
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEWS_DIR := $(BUILD_DIR)/views
+ORFS_DIR := $(BUILD_DIR)/orfs
+HASH_DIR := $(BUILD_DIR)/hash
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
+
+.PHONY: all views synth floorplan place groute image check ci-flow clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the file's content changes, so a stage
+# reruns on a changed input and never on a touched one.
+stamp = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+$(HASH_DIR)/rtl_files.list: FORCE
+	@mkdir -p $(@D)
+	@echo $(RTL_FILES) | cmp -s - $@ || echo $(RTL_FILES) > $@
+
+# MACRO VIEWS
+# Liberty of each register file without the kit's internal power, so that the
+# macros count with the power that the specification gives them.
+VIEWS := $(VIEWS_DIR)/fakeregfile_128x64.lib $(VIEWS_DIR)/fakeregfile_32x46.lib
+views: $(VIEWS)
+
+$(VIEWS_DIR)/%.lib: $(call stamp,flow/macro_views.py)
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(HASH_DIR)/rtl_files.list $(call stamp,$(RTL_FILES) flow/config.mk constraints/laholm_tess_func.sdc) $(VIEWS)
+	rm -rf $(ORFS_DIR)
+	mkdir -p $(BUILD_DIR)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \
+		PROJECT_DIR=$(PROJECT_DIR) RTL_FILES="$(abspath $(RTL_FILES))" VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+		NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		$(abspath $(ORFS_DIR))/results/asap7/laholm_tess/base/1_2_yosys.v
+	cp $(ORFS_DIR)/reports/asap7/laholm_tess/base/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
+	cp $(ORFS_DIR)/results/asap7/laholm_tess/base/1_2_yosys.v $@
+
+# FLOORPLAN
+floorplan: $(BUILD_DIR)/pdn.odb
+
+$(BUILD_DIR)/floorplan.odb: $(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan.tcl flow/libraries.tcl) $(VIEWS)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log
+
+$(BUILD_DIR)/macros.odb: $(call stamp,$(BUILD_DIR)/floorplan.odb flow/macros.tcl)
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(BUILD_DIR)/logs/macros.log
+
+$(BUILD_DIR)/pins.odb: $(call stamp,$(BUILD_DIR)/macros.odb flow/pins.tcl flow/pin_order.tcl)
+	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(BUILD_DIR)/logs/pins.log
+
+$(BUILD_DIR)/taps.odb: $(call stamp,$(BUILD_DIR)/pins.odb flow/tapcells.tcl)
+	$(OPENROAD) flow/tapcells.tcl 2>&1 | tee $(BUILD_DIR)/logs/tapcells.log
+
+$(BUILD_DIR)/pdn.odb: $(call stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log
+
+# PLACEMENT
+place: $(BUILD_DIR)/place.odb
+
+$(BUILD_DIR)/place.odb: $(call stamp,$(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl constraints/laholm_tess_func.sdc)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log
+
+groute: $(BUILD_DIR)/groute.odb
+
+$(BUILD_DIR)/groute.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/groute.tcl)
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute.log
+
+image: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(call stamp,$(BUILD_DIR)/place.odb flow/image.tcl)
+	mkdir -p -m 700 $(BUILD_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
+		openroad -no_init -no_splash -gui -exit flow/image.tcl 2>&1 | tee $(BUILD_DIR)/logs/image.log
+
+# CHECKS
+check: $(BUILD_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+
+ci-flow: place check
+
+clean:
+	rm -rf $(BUILD_DIR)

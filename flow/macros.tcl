@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $build_dir/floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [expr {round(0.054 * $dbu)}]
+set row [expr {round(0.270 * $dbu)}]
+
+proc find_macros {pattern expected} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName] -> index]} {
+            lappend found [list $index $inst]
+        }
+    }
+    if {[llength $found] != $expected} {
+        error "macros: $expected instances expected for $pattern, [llength $found] found"
+    }
+    return [lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }]
+}
+
+proc snap {value grid} {
+    return [expr {int(round(double($value) / $grid)) * $grid}]
+}
+
+# The kit's register files have every signal pin on the west edge on M4. A
+# pair is placed MY then R0, so both pin edges face the channel between them.
+proc place_pairs {macros x y channel} {
+    foreach {west east} $macros {
+        set width [[$west getMaster] getWidth]
+        $west setOrient MY
+        $west setLocation $x $y
+        $west setPlacementStatus FIRM
+        set x [expr {$x + $width + $channel}]
+        $east setOrient R0
+        $east setLocation $x $y
+        $east setPlacementStatus FIRM
+        set x [expr {$x + [[$east getMaster] getWidth]}]
+    }
+    return $x
+}
+
+# BANK ROW
+# Above the port band (10 um) and the read crossbar band (22 um), centred on
+# the core. Each 7 um channel holds both banks' read-data registers and drivers.
+set vertex_banks [find_macros {^u_vertex_ring[./](?:.*[./])?u_bank_(\d+)[./]u_macro$} 16]
+set channel [snap [expr {7.0 * $dbu}] $site]
+set bank_width [[[lindex $vertex_banks 0] getMaster] getWidth]
+set row_width [expr {8 * (2 * $bank_width + $channel)}]
+if {$row_width > [$core dx]} { error "macros: the bank row is wider than the core" }
+set x [snap [expr {([$core xMin] + [$core xMax] - $row_width) / 2}] $site]
+set y [expr {[$core yMin] + [snap [expr {32.0 * $dbu}] $row]}]
+place_pairs $vertex_banks $x $y $channel
+
+# NORTH-WEST
+# Index ring, then patch queue, flush with the north edge east of the 20 um
+# west corridor.
+set index_banks [find_macros {^u_index_ring[./](?:.*[./])?u_bank_(\d+)[./]u_macro$} 4]
+set queues [find_macros {^u_patch_intake[./](?:.*[./])?u_queue_(low|high)[./]u_macro$} 2]
+set x [expr {[$core xMin] + [snap [expr {20.0 * $dbu}] $site]}]
+set top [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row) * $row}]
+set height [[[lindex $index_banks 0] getMaster] getHeight]
+set y [expr {$top - int(ceil(double($height) / $row)) * $row}]
+set x [place_pairs $index_banks $x $y $channel]
+set height [[[lindex $queues 0] getMaster] getHeight]
+set y [expr {$top - int(ceil(double($height) / $row)) * $row}]
+place_pairs $queues $x $y $channel
+
+foreach inst [concat $vertex_banks $index_banks $queues] {
+    set box [$inst getBBox]
+    puts [format "%-40s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+write_db $build_dir/macros.odb

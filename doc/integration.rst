@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Laholm-TESS is hardened once, flat, at ``LANES`` = 8, and the chip carries
+Laholm-TESS is hardened once, flat, at ``LANES`` = 6, and the chip carries
 12 instances of ``laholm_tess``, one in each graphics processing cluster.
 Every instance is the same hard block with the same views. Its outline,
 pins and obstructions are those of the LEF abstract.

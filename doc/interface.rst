@@ -11,7 +11,7 @@ which slots. Every data port runs on ``core_clk``. The AHB-Lite slave runs on
 in the core domain.
 
 The module is ``laholm_tess`` with the parameter ``LANES`` (6 to 8). The
-hardened block has ``LANES`` = 8, and the ID register reports it. ``LANES``
+hardened block has ``LANES`` = 6, and the ID register reports it. ``LANES``
 changes no port width.
 
 
@@ -557,7 +557,7 @@ A batch issues only when both of these hold:
   still on their way from the scan to the ring.
 
 WATERMARK is 11 bits, so the effective watermark lies between 2 x ``LANES``
-(16 at 8 lanes) and 2,047. At most 2,047 slots are live, and the pointers
+(12 at 6 lanes) and 2,047. At most 2,047 slots are live, and the pointers
 never alias.
 
 The lower limit is 2 x ``LANES`` because an engine that keeps the last vertex
@@ -602,7 +602,7 @@ register is ignored and answers OKAY. A write to a counter (RW0) clears it to
      - ID
      - RO
      - 0x7E5501, ``LANES``
-     - [31:8] 0x7E5501, [7:0] ``LANES`` (0x7E550108 at 8 lanes)
+     - [31:8] 0x7E5501, [7:0] ``LANES`` (0x7E550106 at 6 lanes)
    * - 0x004
      - MODE
      - RW
@@ -732,11 +732,16 @@ named clock that samples the new level of the pin.
        accept
      - 5 ``core_clk``
    * - ``t_err_in``
-     - ``core_rst_n`` low to the AHB side answering ERROR
+     - ``core_rst_n`` low to the first address phase that always ends in
+       ERROR (address phases up to 3 cycles earlier may end either way)
      - 1 ``fabric_clk``
    * - ``t_err_out``
      - ``core_rst_n`` high to the end of the ERROR window (at least 4)
      - 8 ``fabric_clk`` at 889 ps and 2.0 ns
+   * - ``t_fab_in``
+     - ``fabric_rst_n`` low to ``ahb_hreadyout`` high and ``ahb_hresp`` low
+       while the reset lasts (13 when the reset cuts a data phase)
+     - 6 ``fabric_clk``
    * - ``t_fab_out``
      - ``fabric_rst_n`` high to the end of the slave's internal reset
      - 4 ``fabric_clk`` (ERROR possible up to 8)

@@ -55,7 +55,8 @@ domain through a four-phase request and acknowledge crossing.
 Units
 =====
 
-Cell counts are estimates at 8 lanes.
+Cell counts are the plan's estimates at 8 lanes. The trial synthesis at 6
+lanes is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,13 @@ never limited by the index port. More than 8 lanes cannot be used.
 ``LANES`` is chosen from 6 to 8 at trial synthesis, as the value whose cell
 count lies nearest the planned 50,000. If 8 lanes falls short of that size,
 the planned size is corrected, and the design is neither padded nor cut.
-LANES is 8.
+
+The trial synthesis with the flow's settings (scan flops counted, before the
+lane pipeline was deepened) gave 67,279 cells at 8 lanes and 60,464 at 6
+lanes, so both lie above the planned size and 6 lies nearest. LANES is 6,
+which gives 6 x 1.125 GHz = 6.75 G vertices/s at one vertex per lane per
+cycle. The read port stays 8 lanes wide, because its width is the primitive
+engine's. The run record of the trial synthesis gives the figures.
 
 Twelve index lanes are enough because 8 consecutive vertices contain at most
 4 line ends (every line has at least 2 vertices), which is 8 + 4 = 12

@@ -10,6 +10,7 @@ module laholm_tess_tb;
   localparam int POWER_ON_HOLD = 24;          // core cycles
   localparam int CORE_RESET_REACH = 12;       // core cycles after core_rst_n falls before the ports are judged
   localparam int FABRIC_RESET_REACH = 6;      // fabric cycles after fabric_rst_n falls before the slave is judged
+  localparam int FABRIC_RESET_SETTLE = 16;    // the same when the reset cut a data phase, which the slave may keep 9 cycles
   localparam int ERROR_WINDOW = 40;           // fabric cycles after a reset in which ERROR is accepted
   localparam int AHB_TIMEOUT = 400;           // fabric cycles for one access
   localparam int LATE_LIMIT = 8;              // core cycles a missing read is waited for before it counts as lost
@@ -881,6 +882,8 @@ module laholm_tess_tb;
   int           fabric_reset_request = 0;
   int           fabric_reset_hold = POWER_ON_HOLD / 2;
   int           fabric_pause = 0;
+  int           fabric_reset_cycles = 0;
+  int           fabric_reset_settle = FABRIC_RESET_REACH;
   bit           address_driving = 1'b0;
   ahb_command_t address_command = '0;
   bit           data_next = 1'b0;
@@ -936,6 +939,8 @@ module laholm_tess_tb;
       fabric_reset_hold = fabric_reset_request;
       fabric_reset_request = 0;
       fabric_pause = FABRIC_RESET_REACH;
+      fabric_reset_cycles = 0;
+      fabric_reset_settle = (data_active || data_next) ? FABRIC_RESET_SETTLE : FABRIC_RESET_REACH;
       if (data_next && data_next_command.write)
         ahb_hwdata = data_next_command.data;
       if (data_active) begin
@@ -959,10 +964,16 @@ module laholm_tess_tb;
       // hwdata keeps its value, as a master's data register without reset would
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
+      fabric_reset_cycles++;
       if (fabric_pause > 0)
         fabric_pause--;
-      else if (ahb_checks && (!ahb_hreadyout || ahb_hresp || ahb_hrdata != '0))
-        fail($sformatf("AHB outputs hreadyout %0b hresp %0b hrdata %08h while fabric_rst_n is low", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      // once the slave has let go of a cut transfer in reset, no ERROR may follow the reset
+      if (ahb_checks && fabric_reset_cycles > fabric_reset_settle) begin
+        if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != '0)
+          fail($sformatf("AHB outputs hreadyout %0b hresp %0b hrdata %08h after %0d fabric cycles with fabric_rst_n low",
+                         ahb_hreadyout, ahb_hresp, ahb_hrdata, fabric_reset_cycles));
+        ghost = 1'b0;
+      end
       error_first = 1'b0;
     end else begin
       fabric_rst_n = 1'b1;
@@ -1499,7 +1510,7 @@ module laholm_tess_tb;
     reg_write(ADDR_WATERMARK, watermark_value);
   endtask
 
-  task automatic bridge_scenario(input bit core_kind, input bit write, input int offset);
+  task automatic bridge_scenario(input bit core_kind, input bit write, input int offset, input int hold);
     localparam logic [11:0] BURST [0:4] = '{ADDR_ID, ADDR_MODE, ADDR_CLAMP, ADDR_WATERMARK, ADDR_STATUS};
     int id;
     int burst_id [0:4];
@@ -1522,10 +1533,10 @@ module laholm_tess_tb;
     wait (ahb_accepted > id);
     if (core_kind) begin
       cycles(offset);
-      core_reset_request = 1;
+      core_reset_request = hold;
     end else begin
       fabric_cycles(offset);
-      fabric_reset_request = 1;
+      fabric_reset_request = hold;
     end
     reset_cycle = fabric_cycle;
     for (int index = 0; index < 5; index++)
@@ -1608,7 +1619,40 @@ module laholm_tess_tb;
     reg_expect(ADDR_ID, id_expected, "ID");
   endtask
 
+  // The read is sampled 0 to 2 fabric cycles after the second reset pin rises, well inside the
+  // ERROR window of at least 4 cycles.
+  task automatic double_core_reset(input int gap, input int lead, inout int probes);
+    int id;
+    int response;
+    int distance;
+    logic [31:0] data;
+    core_reset_request = 1;
+    wait (core_reset_request == 0);
+    wait (core_rst_n);
+    cycles(gap);
+    core_reset_request = 1;
+    wait (core_reset_request == 0);
+    wait (core_rst_n);
+    fabric_cycles(lead);
+    ahb_start(1'b0, ADDR_ID, '0, 3'b010, id);
+    ahb_wait(id, response, data);
+    distance = ahb_accept_cycle[id] - core_release_fabric_cycle;
+    if (distance <= 2) begin
+      probes++;
+      if (response != RESP_ERROR)
+        fail($sformatf("read sampled %0d fabric cycles after the second of two core resets %0d cycles apart answered %0d, expected ERROR",
+                       distance, gap, response));
+    end
+    wait_registers(core_release_fabric_cycle);
+    reg_expect(ADDR_MODE, MODE_RESET, "MODE after two core resets");
+    reg_expect(ADDR_CLAMP, CLAMP_RESET, "CLAMP after two core resets");
+    reg_expect(ADDR_WATERMARK, WATERMARK_RESET, "WATERMARK after two core resets");
+    set_distinct_registers();
+  endtask
+
   task automatic run_bridge_resets();
+    localparam int FABRIC_HOLDS [0:9] = '{2, 3, 4, 5, 6, 8, 9, 10, 12, 24};
+    int probes;
     int id;
     int response;
     logic [31:0] data;
@@ -1623,11 +1667,27 @@ module laholm_tess_tb;
     for (int core_kind = 0; core_kind < 2; core_kind++)
       for (int write = 0; write < 2; write++)
         for (int offset = 0; offset < (core_kind == 1 ? access_cycles * 9 / 4 + 8 : access_cycles + 4); offset++) begin
-          bridge_scenario(core_kind == 1, write == 1, offset);
+          bridge_scenario(core_kind == 1, write == 1, offset, 1);
           scenarios++;
         end
     $display("bridge_resets: %0d one-cycle resets across the handshake (%0d OKAY, %0d ERROR, %0d aborted accesses in all)",
              scenarios, okay_count, error_count, abort_count);
+
+    // longer fabric resets that cut a data phase
+    foreach (FABRIC_HOLDS[index])
+      for (int offset = 0; offset < 3; offset++)
+        bridge_scenario(1'b0, offset == 1, offset, FABRIC_HOLDS[index]);
+    $display("bridge_resets: fabric resets of 2 to 24 cycles across a data phase, slave idle within %0d cycles of a long one",
+             FABRIC_RESET_SETTLE);
+
+    // a second core reset during the exchange of the first
+    probes = 0;
+    for (int gap = 2; gap <= 20; gap++)
+      for (int lead = 0; lead < 2; lead++)
+        double_core_reset(gap, lead, probes);
+    if (probes < 10)
+      fail($sformatf("only %0d reads were placed within 2 fabric cycles of the second core reset", probes));
+    $display("bridge_resets: two one-cycle core resets 2 to 20 cycles apart, %0d reads right after the second answered ERROR", probes);
   endtask
 
   task automatic run_core_reset();

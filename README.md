@@ -1,0 +1,74 @@
+# Laholm-TESS
+
+Laholm-TESS is the isoline tessellator of one graphics processing cluster. It
+takes patch records with their line-density and line-detail factors, expands
+each patch into lines of (u, v) vertices in FP32, writes them into a
+2,048-slot on-block vertex ring, and sends line-strip indices (16 bits, 0xFFFF
+as restart) that name the ring slots. The primitive engine reads 8 vertices a
+cycle back by slot and frees them with a release pointer. A tag stream tells
+the engine which patch owns which slots, and a 32-bit AHB-Lite slave holds
+the mode, clamps, watermark and counters. The block is hardened flat in
+ASAP7 at 1.125 GHz at the SS corner, with 22 register-file macros, and the
+chip carries 12 copies.
+
+![Placed layout](runs/place.png)
+
+The picture shows the placed database (commit @PLACECOMMIT@): the 16 vertex
+banks in mirrored pairs above the crossbar band on the south edge, and the
+index ring and patch queue in the north-west.
+
+## Status
+
+**Not signed off.** The RTL is complete at full size, the testbench passes
+all twelve runs with mutants, and the flow reaches placement and global
+route on the designed floorplan. Clock tree, routing, GDS and the full
+`signoff` run are not done yet, so most sign-off checks have not run. The
+open items stand in `signoff/pending`.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`) | bench `test=workload`, @BENCHCOMMIT@ |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, @BENCHCOMMIT@ |
+| mutants | 26 of 30 and 14 of 20 | @MUTANTS@ | `signoff --only mutants`, @BENCHCOMMIT@ |
+| line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, @BENCHCOMMIT@ |
+| placed setup slack at SS, func | WNS no worse than -45 ps at placement | @WNS@ | @PLACERUN@ |
+| global-route overflow in the crossbar band | none | @OVERFLOW@ | @PLACERUN@ |
+| outline | 2:1, long side south, 50% start | @OUTLINE@ | @PLACERUN@ |
+| cells | about 50,000 | 62,259 synthesized (LANES = 6) | runs/2026-12-20-trial-synthesis.rst, bbd1b29 |
+| setup and hold, both modes, SS/TT/FF | no negative slack | not run (no routed database) | |
+| static IR drop | at most 2% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| port budgets, Vt mix, clock skew | as the limits | not run | |
+
+## Building and testing
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7
+platform, OpenROAD, Yosys with `read_slang`, Verilator and Python 3.
+
+```
+bash .ci/run          # the test command: sign-off on RTL and bench with mutants,
+                      # the flow to placement, its floorplan check, and the early sign-off
+make                  # synthesis, floorplan, macros, pins, taps, grid, placement
+make groute           # global route and the crossbar-band overflow report
+make check            # floorplan, pin, macro and scan-chain check on the placed database
+make image            # the placed picture
+```
+
+`build/` holds every generated file and is never committed. A stage reruns
+when the content of one of its inputs changes.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `laholm_tess` |
+| `sim/` | behavioural models of the two register-file macros |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis settings and the OpenROAD stages |
+| `scripts/` | the ROM generator and the floorplan check |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | plan, interface specification, design review, integration notes |
+| `runs/` | run table, run records and the layout picture |

@@ -18,7 +18,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
 
-.PHONY: all views synth floorplan place groute image check ci-flow clean FORCE
+.PHONY: all views synth floorplan place groute image check ci-flow cts route eco final clean FORCE
+.DELETE_ON_ERROR:
 all: place
 
 # CONTENT STAMPS
@@ -64,7 +65,7 @@ $(BUILD_DIR)/floorplan.odb: $(call stamp,$(BUILD_DIR)/synth.v flow/floorplan.tcl
 	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log
 
-$(BUILD_DIR)/macros.odb: $(call stamp,$(BUILD_DIR)/floorplan.odb flow/macros.tcl)
+$(BUILD_DIR)/macros.odb: $(call stamp,$(BUILD_DIR)/floorplan.odb flow/macros.tcl flow/checks.tcl)
 	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(BUILD_DIR)/logs/macros.log
 
 $(BUILD_DIR)/pins.odb: $(call stamp,$(BUILD_DIR)/macros.odb flow/pins.tcl flow/pin_order.tcl)
@@ -73,18 +74,18 @@ $(BUILD_DIR)/pins.odb: $(call stamp,$(BUILD_DIR)/macros.odb flow/pins.tcl flow/p
 $(BUILD_DIR)/taps.odb: $(call stamp,$(BUILD_DIR)/pins.odb flow/tapcells.tcl)
 	$(OPENROAD) flow/tapcells.tcl 2>&1 | tee $(BUILD_DIR)/logs/tapcells.log
 
-$(BUILD_DIR)/pdn.odb: $(call stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl)
+$(BUILD_DIR)/pdn.odb: $(call stamp,$(BUILD_DIR)/taps.odb flow/pdn.tcl flow/checks.tcl)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log
 
 # PLACEMENT
 place: $(BUILD_DIR)/place.odb
 
-$(BUILD_DIR)/place.odb: $(call stamp,$(BUILD_DIR)/pdn.odb flow/place.tcl flow/scan.tcl constraints/laholm_tess_func.sdc)
+$(BUILD_DIR)/place.odb: $(call stamp,$(BUILD_DIR)/pdn.odb flow/place.tcl flow/regions.tcl flow/checks.tcl flow/scan.tcl constraints/laholm_tess_func.sdc)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log
 
 groute: $(BUILD_DIR)/groute.odb
 
-$(BUILD_DIR)/groute.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/groute.tcl)
+$(BUILD_DIR)/groute.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/groute.tcl flow/checks.tcl constraints/laholm_tess_func.sdc)
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD_DIR)/logs/groute.log
 
 image: $(BUILD_DIR)/place.png
@@ -93,6 +94,40 @@ $(BUILD_DIR)/place.png: $(call stamp,$(BUILD_DIR)/place.odb flow/image.tcl)
 	mkdir -p -m 700 $(BUILD_DIR)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
 		openroad -no_init -no_splash -gui -exit flow/image.tcl 2>&1 | tee $(BUILD_DIR)/logs/image.log
+
+# CLOCK TREE, ROUTING, ECO AND FINAL VIEWS
+STAGE_DEPS := flow/corners.tcl flow/checks.tcl constraints/laholm_tess_func.sdc
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl $(STAGE_DEPS)) $(VIEWS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
+
+$(BUILD_DIR)/route.odb: $(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(STAGE_DEPS))
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/route.odb flow/eco.tcl $(STAGE_DEPS))
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+
+$(BUILD_DIR)/final.odb: $(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS))
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/klayout.lyt:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+		--reference-dir $(abspath $(BUILD_DIR)) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/gds_check.py
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=laholm_tess -rd in_def=$(BUILD_DIR)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+	klayout -b -r flow/gds_check.py -rd gds=$@ -rd top=laholm_tess -rd allow=fakeregfile
 
 # CHECKS
 check: $(BUILD_DIR)/place.odb

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 read_db $build_dir/place.odb
-read_sdc constraints/laholm_tess_func.sdc
+read_constraints constraints/laholm_tess_func.sdc
 source $platform_dir/setRC.tcl
 
 # GLOBAL ROUTE
@@ -14,12 +15,18 @@ global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 -congestion
     -congestion_report_file $congestion
 
 # CROSSBAR BAND
-# Overflowing global-route cells between the port band and the bank row,
-# 10 to 32 um above the core's south edge.
+# Overflowing global-route cells between the port band (10 um) and the
+# south edge of the bank row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set band [list [expr {$south + 10.0}] [expr {$south + 32.0}]]
+set bank_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_vertex_ring*" [$inst getName]]} {
+        lappend bank_row [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    }
+}
+set band [list [expr {$south + 10.0}] [tcl::mathfunc::min {*}$bank_row]]
 set inside 0
 set total 0
 if {[file exists $congestion]} {
@@ -38,3 +45,7 @@ close $report
 puts "groute: $total overflowing cells, $inside in the crossbar band"
 
 write_db $build_dir/groute.odb
+
+# The crossbar band must route without overflow, because its depth was
+# derived from its wiring.
+if {$inside > 0} { error "groute: $inside overflowing cells in the crossbar band" }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 read_db $build_dir/floorplan.odb
 
 set block [ord::get_db_block]
@@ -24,33 +25,44 @@ proc snap {value grid} {
     return [expr {int(round(double($value) / $grid)) * $grid}]
 }
 
+proc whole_sites {length} {
+    set site [expr {round(0.054 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {int(ceil(double($length) / $site)) * $site}]
+}
+
 # The kit's register files have every signal pin on the west edge on M4. A
 # pair is placed MY then R0, so both pin edges face the channel between them.
+# Each macro takes a whole number of sites, so every macro stands on the site
+# grid of the rows beside it.
 proc place_pairs {macros x y channel} {
     foreach {west east} $macros {
-        set width [[$west getMaster] getWidth]
         $west setOrient MY
         $west setLocation $x $y
         $west setPlacementStatus FIRM
-        set x [expr {$x + $width + $channel}]
+        set x [expr {$x + [whole_sites [[$west getMaster] getWidth]] + $channel}]
         $east setOrient R0
         $east setLocation $x $y
         $east setPlacementStatus FIRM
-        set x [expr {$x + [[$east getMaster] getWidth]}]
+        set x [expr {$x + [whole_sites [[$east getMaster] getWidth]]}]
     }
     return $x
 }
 
 # BANK ROW
-# Above the port band (10 um) and the read crossbar band (22 um), centred on
-# the core. Each 7 um channel holds both banks' read-data registers and drivers.
+# Above the port band (10 um) and the read crossbar band, centred on the core.
+# Each 7 um channel holds both banks' read-data registers and drivers.
+# About 750 nets cross the band at the centre of the read group: bank data
+# bound for columns on the far side, the 128 select lines and the bank address
+# broadcast. Global route gives 22 horizontal tracks on M2, M4 and M6 per
+# 0.57 um GCell after the layer adjustment, so a 26 um band leaves a quarter
+# of its tracks to the columns' own wiring.
 set vertex_banks [find_macros {^u_vertex_ring[./](?:.*[./])?u_bank_(\d+)[./]u_macro$} 16]
 set channel [snap [expr {7.0 * $dbu}] $site]
-set bank_width [[[lindex $vertex_banks 0] getMaster] getWidth]
+set bank_width [whole_sites [[[lindex $vertex_banks 0] getMaster] getWidth]]
 set row_width [expr {8 * (2 * $bank_width + $channel)}]
 if {$row_width > [$core dx]} { error "macros: the bank row is wider than the core" }
 set x [snap [expr {([$core xMin] + [$core xMax] - $row_width) / 2}] $site]
-set y [expr {[$core yMin] + [snap [expr {32.0 * $dbu}] $row]}]
+set y [expr {[$core yMin] + [snap [expr {36.0 * $dbu}] $row]}]
 place_pairs $vertex_banks $x $y $channel
 
 # NORTH-WEST
@@ -72,4 +84,5 @@ foreach inst [concat $vertex_banks $index_banks $queues] {
     puts [format "%-40s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+check_macros
 write_db $build_dir/macros.odb

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 read_db $build_dir/pdn.odb
-read_sdc constraints/laholm_tess_func.sdc
+read_constraints constraints/laholm_tess_func.sdc
 
 # The scan controls are left free in the flow, unlike in sign-off's modes, so
 # that repair buffers the scan enable and later repairs hold on shift paths.
@@ -18,12 +19,33 @@ set_max_fanout 24 [current_design]
 # Signals stay on M2 to M7, so M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# FENCES
+source [file join [file dirname [info script]] regions.tcl]
+
 # GLOBAL PLACEMENT
 global_placement -density 0.60
+
+# The detailed placer keeps every other cell out of a region, so the repair
+# buffers that the crossbar nets need inside the band would find no site. The
+# fences therefore guide global placement only and are removed here.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 stitch_scan_chains
 global_connect
+
+# CONSTRAINTS AS SIGN-OFF READS THEM
+# Every endpoint is constrained once the chains are stitched, with the scan
+# controls under the SDC's case analysis again for the check.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+check_constraints
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
 
 # REPAIR
 estimate_parasitics -placement
@@ -34,6 +56,11 @@ repair_timing -setup -repair_tns 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+
+# SUPPLIES OF THE SCAN GATES AND REPAIR BUFFERS
+global_connect
+check_supply_pins
 
 # REPORTS AT SS
 estimate_parasitics -placement

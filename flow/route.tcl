@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_design $build_dir/cts.odb
+read_built_constraints constraints/laholm_tess_func.sdc
+set_parasitic_models
+set_dont_use $::env(DONT_USE_CELLS)
+bar_slvt
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and the clock on M4 to M7, so M8 and M9 carry only
+# the supply mesh.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+set congestion $build_dir/reports/route_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_file $congestion
+
+# CROSSBAR BAND
+# Overflowing global-route cells between the port band and the bank row,
+# 10 to 32 um above the core's south edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set south [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set band [list [expr {$south + 10.0}] [expr {$south + 32.0}]]
+set inside 0
+set total 0
+if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
+        incr total
+        if {$y1 > [lindex $band 0] && $y0 < [lindex $band 1]} { incr inside }
+    }
+    close $handle
+}
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set report $build_dir/reports/route_global.txt
+set handle [open $report w]
+puts $handle "overflow_cells $total"
+puts $handle "overflow_cells_crossbar_band $inside"
+puts $handle [format "setup_wns_ss_ps %.1f" $setup]
+puts $handle [format "setup_tns_ss_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
+puts $handle [format "hold_wns_ff_ps %.1f" $hold]
+close $handle
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+puts [exec cat $report | head -5]
+
+# Detailed routing on an overflowing global route or a clearly missed
+# clock only burns an hour, so the stage stops here instead.
+write_db $build_dir/route_global.odb
+if {$total > 0} { error "route: $total overflowing global-route cells, $inside in the crossbar band" }
+if {$setup < -50.0} { error "route: setup misses by [format %.1f [expr {-$setup}]] ps at SS after global route" }
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this normally finds
+# nothing, but it stays in case the rules are added.
+if {[check_antennas]} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+set violations [detailed_route_num_drvs]
+
+# FILL
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires above them.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supply_pins
+check_antennas
+
+set handle [open $build_dir/reports/route_detail.txt w]
+puts $handle "router_violations $violations"
+close $handle
+puts "route: $violations violations after detailed route"
+
+write_db $build_dir/route.odb

@@ -169,6 +169,25 @@ small margin or waste.
      - MODE.PARTITION 1 and 2 force integer or power-of-two, 0 and 3 let the
        record's mode[0] decide, and mode[3:1] are reserved.
      - ``+test=factors`` with MODE and the record set differently
+   * - R18
+     - A fabric reset of 4 to 8 cycles cuts a data phase. The slave's flag
+       for the cut transfer survives the reset, so after it the slave can
+       answer ERROR while the bus is idle, where AHB-Lite asks for a
+       zero-wait OKAY. Found by reading the RTL, partly seen in simulation.
+     - low
+     - Open. The flag's age limit should end with the internal reset
+       (``t_fab_out``). The bench tolerates the response for the transfer
+       that the reset aborted.
+     - ``+test=bridge_resets`` once the fix lands
+   * - R19
+     - Yosys read ``entries_next[35 * count_left +: 35] = tag_data`` in the
+       tag FIFO with a 35-bit mask instead of a 140-bit one, so the netlist
+       wrote the wrong entry and the tag stream broke. The RTL simulated
+       correctly, so only the mutant check's baseline run showed it.
+     - high
+     - Each entry compares its own index. An A/B simulation of the RTL
+       against Yosys's reading gave 6,151 mismatches before and 0 after.
+     - ``signoff --only mutants`` baseline, every run
 
 These points were worked through and found consistent: 12 index lanes cover
 8 vertices at any alignment, consecutive slots never put two writes on one

@@ -369,19 +369,19 @@ freeze from the measured area.
      - Measured
    * - cell area after synthesis with scan flops
      - 8,100 um2
-     - @MEASURED@ um2
+     - 9,038 um2 (6f2f316)
    * - macro area
      - 5,822.6 um2
      - 5,822.6 um2
    * - core area, (cells + macros) / 0.50
      - 27,845 um2
-     - @MEASURED@ um2
+     - 29,787 um2
    * - core width, sqrt(2 x core area)
      - 236 um
-     - @MEASURED@ um
+     - 244.08 um
    * - core height, width / 2
      - 118 um
-     - @MEASURED@ um
+     - 122.04 um
 
 The planned cell area comes from about 8,000 scan flops at 0.36 um2
 (2,900 um2) and about 42,000 other cells at 0.125 um2 on average (crossbars
@@ -401,11 +401,11 @@ height.
      - input and output registers of every south interface, the skid and the
        conflict pick
    * - crossbar band
-     - y 10 to 32 um
+     - y 10 to 36 um
      - bit-sliced read crossbar, 64 columns of eight 16:1 selects, one
        column per data bit above its 8 pins
    * - bank row
-     - y 32 to 66 um
+     - y 36 to 70 um
      - 16 vertex banks in 8 mirrored pairs (MY then R0), pins facing a shared
        7 um channel that holds both banks' read-data registers and input
        drivers
@@ -414,7 +414,7 @@ height.
      - patch path north, index path south, AHB slave and registers near the
        west pins
    * - datapath
-     - y 66 um to the north edge
+     - y 70 um to the north edge
      - lanes and write crossbar directly above the bank row, then scan,
        topology, factor unit and intake, with the index ring (4 macros) and
        the patch queue (2 macros) in the north-west
@@ -435,13 +435,20 @@ tracks per 10 um or 44 per um. The 730 nets need 730 / 44 = 16.6 um, and at
 selects fill 58 to 70% of a 10 um band, and about 26 to 32% of the 22 um
 band.
 
+The first global route showed about 1,300 nets across the centre, not 730,
+because synthesis had buffered the 128 select lines with buffers shared
+between columns. With those buffers removed before placement and the
+columns fenced above their pins, a 22 um band routed without overflow but
+with 30 ps less slack than a 26 um band, so the band is 26 um deep and the
+bank row starts at y = 36 um. The crossbar-band run record gives the runs.
+
 The bank row is 8 x (2 x 8.36 + 7) = 189.8 um wide and 33.6 um plus halo
 deep. It sits east of the west corridor, centred under the read pin group as
 far as the outline allows. The 7 um channels are shorter than the tap cells'
 row spacing, so a script places taps in every short row beside a macro.
 Macros stay in R0 or MY.
 
-The datapath band is 118 - 66 = 52 um deep, 12,272 um2 less the corridor
+The datapath band was planned 118 - 66 = 52 um deep, 12,272 um2 less the corridor
 (1,040 um2) and the six north-west macros (1,328 um2), which holds about
 29,500 cells or 4,800 um2 at about 48% density.
 

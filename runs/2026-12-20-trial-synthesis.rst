@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Trial synthesis and the choice of LANES
-=====================================
+=======================================
 
 We synthesized the full RTL at commit bbd1b29 with the flow's own settings
 (flow/config.mk: WC corner, LVT, empty adder map, ``-noabc``, DFFHQx4 barred

@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+One row for each flow run that decided something. WNS and TNS are setup at
+SS in the ``func`` mode, in ps. Hold is at FF. Overflow is the global
+router's count of overflowing GCells (all / crossbar band). Area is the
+resizer's design area, cells and macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis, LANES 6, 7, 8
+     - bbd1b29
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,012 (LANES 6, before scan)
+     - 2026-12-20-trial-synthesis.rst
+   * - placed timing, run 1
+     - before bbd1b29
+     - placement
+     - -406.6
+     - -110,556
+     - not run
+     - not run
+     - not run
+     -
+     - 2026-12-20-placed-timing.rst
+   * - placed timing, run 5
+     - bbd1b29
+     - global route
+     - -36.5
+     - -95.7
+     - not run
+     - 99 / 61
+     - not run
+     - 15,155
+     - 2026-12-20-placed-timing.rst
+   * - crossbar band, run E
+     - 6f2f316
+     - global route
+     - -10.9
+     - -30.8
+     - not run
+     - 0 / 0
+     - not run
+     - 15,283
+     - 2026-12-20-crossbar-congestion.rst
+
+
+Surviving mutants
+=================
+
+``signoff run --only mutants`` at commit 6f2f316 caught 29 of 30 mutants over
+all modules and 17 of 20 in control logic. The bench's ``bridge_resets`` run
+was extended to kill two earlier survivors (a second core reset while the
+first one's echo still falls, and fabric resets that cut a data phase). Four
+survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test catches it
+   * - 6
+     - bank 11's select of read-data bit 63 stuck at 0
+     - bit 63 is the sign of v, which is never 1 in a vertex the block can
+       write; reads of slots that are not live are unspecified
+   * - 90
+     - the intake's read enable ignores the skid room
+     - data is never wrong; only the patch count at which ``patch_ready``
+       falls during a stall moves by one, and the specification gives no
+       buffering depth
+   * - 92
+     - one bit of the slave's power-up age counter inverted
+     - the count still reaches 7 after seven steps; it differs only from an
+       arbitrary power-up value, which the specification does not cover
+   * - 105
+     - the scan writes window sums of an empty tail entry in idle cycles
+     - every such sum is masked by the entry's valid bit and rewritten
+       before use, so no output changes

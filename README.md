@@ -13,7 +13,7 @@ chip carries 12 copies.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed database (commit @PLACECOMMIT@): the 16 vertex
+The picture shows the placed database (commit 6f2f316): the 16 vertex
 banks in mirrored pairs above the crossbar band on the south edge, and the
 index ring and patch queue in the north-west.
 
@@ -27,13 +27,13 @@ open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`) | bench `test=workload`, @BENCHCOMMIT@ |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, @BENCHCOMMIT@ |
-| mutants | 26 of 30 and 14 of 20 | @MUTANTS@ | `signoff --only mutants`, @BENCHCOMMIT@ |
-| line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, @BENCHCOMMIT@ |
-| placed setup slack at SS, func | WNS no worse than -45 ps at placement | @WNS@ | @PLACERUN@ |
-| global-route overflow in the crossbar band | none | @OVERFLOW@ | @PLACERUN@ |
-| outline | 2:1, long side south, 50% start | @OUTLINE@ | @PLACERUN@ |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`) | bench `test=workload`, 6f2f316 |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, 6f2f316 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (4 survivors listed in runs/README.rst) | `signoff --only mutants`, 6f2f316 |
+| line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, 6f2f316 |
+| placed setup slack at SS, func | WNS no worse than -45 ps at placement | -10.9 ps (TNS -30.8 ps), ideal clocks | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
+| global-route overflow in the crossbar band | none | 0 (0 in the whole design) | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
+| outline | 2:1, long side south, 50% start | core 244.08 x 122.04 um, die 246.24 x 124.20 um, 49.9% at floorplan | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
 | cells | about 50,000 | 62,259 synthesized (LANES = 6) | runs/2026-12-20-trial-synthesis.rst, bbd1b29 |
 | setup and hold, both modes, SS/TT/FF | no negative slack | not run (no routed database) | |
 | static IR drop | at most 2% per rail | not run | |

@@ -263,16 +263,17 @@ used are these:
        which need about 12. About 220 ps spare.
    * - ``n+3``
      - read-data registers
-     - channel beside each bank
+     - crossbar column of their bit
      - 889 + 50 lead - 25 - 25 setup = 889 ps
-     - 240 ps access and under 10 um of wire. About 640 ps spare.
+     - 240 ps access and up to 200 um from bank to column, about 150 ps
+       buffered. About 500 ps spare.
    * - ``n+4``
      - output registers
      - south port band
      - 889 - 25 - 25 setup - 30 port offset = 809 ps, / 1.05 = 770 ps,
        - 70 clock-to-Q = 700 ps
-     - up to 200 um from bank to crossbar column, 120 ps, and the 16:1
-       select, about 5 levels or 150 ps. About 430 ps spare.
+     - the 16:1 select, about 5 levels or 150 ps, and under 20 um of wire
+       down the column. About 500 ps spare.
    * - pins
      - (outside)
      - primitive engine
@@ -280,6 +281,13 @@ used are these:
        - 70 clock-to-Q = 343 ps
      - output buffer and under 10 um to the pin, about 40 ps. About 300 ps
        spare.
+
+The plan first put the read-data registers in the channel beside each bank.
+The wire across the band then fell in the ``n+4`` cycle with the select, and
+after the clock tree that cycle missed by 137 ps at global route. Each
+register now sits in the crossbar column of its bit, so the wire falls in the
+``n+3`` cycle beside the 240 ps access, which has the most room, and no
+register was added.
 
 The patch and index ports have 355 ps budgets, which leave 432 ps for an
 input path and 386 ps for an output path by the same arithmetic.
@@ -403,12 +411,12 @@ height.
    * - crossbar band
      - y 10 to 36 um
      - bit-sliced read crossbar, 64 columns of eight 16:1 selects, one
-       column per data bit above its 8 pins
+       column per data bit above its 8 pins, each with the 16 read-data
+       registers of its bit
    * - bank row
      - y 36 to 70 um
      - 16 vertex banks in 8 mirrored pairs (MY then R0), pins facing a shared
-       7 um channel that holds both banks' read-data registers and input
-       drivers
+       7 um channel that holds the banks' address and write drivers
    * - west corridor
      - x 0 to 20 um
      - patch path north, index path south, AHB slave and registers near the

@@ -50,7 +50,9 @@ unset_case_analysis [get_ports {scan_in[*]}]
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 0
+# Every violating endpoint is repaired, not only the worst, because a long
+# wire into one register (the conflict flag, for one) otherwise stays behind.
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -59,8 +59,12 @@ set row [um 0.270]
 set halo [um 1.0]
 
 # READ-DATA REGISTERS
-# The registers behind each bank pair's read data are fenced into the channel
-# between the two banks, beside the pins that drive them.
+# The register behind bit k of every bank's read data sits in crossbar column
+# k, not in the bank pair's channel. The wire from the bank then lands in the
+# cycle of the 218 ps access, which has about 600 ps to spare, and the select
+# cycle keeps only the 16:1 select and a short wire to the output register.
+# With the registers in the channels the select cycle also carried the wire
+# across the band and missed by 137 ps at global route after the clock tree.
 set banks {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_vertex_ring[./](?:.*[./])?u_bank_(\d+)[./]u_macro$} [$inst getName] -> index]} {
@@ -70,22 +74,19 @@ foreach inst [$block getInsts] {
 set banks [lmap item [lsort -integer -index 0 $banks] { lindex $item 1 }]
 if {[llength $banks] != 16} { error "regions: 16 vertex banks expected, [llength $banks] found" }
 
-set pair 0
-foreach {west east} $banks {
-    set registers {}
-    foreach bank [list $west $east] {
-        foreach pin [$bank getITerms] {
-            if {![string match rdata_out* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
-            foreach load [[$pin getNet] getITerms] {
-                if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { lappend registers [$load getInst] }
-            }
+set read_registers {}
+foreach bank $banks {
+    foreach pin [$bank getITerms] {
+        if {![regexp {^rdata_out\[(\d+)\]$} [[$pin getMTerm] getName] -> bit] || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { dict lappend read_registers $bit [$load getInst] }
         }
     }
-    if {[llength $registers] != 128} { error "regions: [llength $registers] read-data registers at bank pair $pair, not 128" }
-    set box [list [expr {[[$west getBBox] xMax] + $halo}] [[$west getBBox] yMin] \
-        [expr {[[$east getBBox] xMin] - $halo}] [[$west getBBox] yMax]]
-    fence "read_data_$pair" $box $registers
-    incr pair
+}
+for {set bit 0} {$bit < 64} {incr bit} {
+    if {![dict exists $read_registers $bit] || [llength [dict get $read_registers $bit]] != 16} {
+        error "regions: bit $bit has no read-data register in every bank"
+    }
 }
 set band_top [expr {[[[lindex $banks 0] getBBox] yMin] - $halo}]
 
@@ -151,8 +152,49 @@ for {set bit 0} {$bit < 64} {incr bit} {
         set right [expr {($right + [lindex [dict get $columns [expr {$bit + 1}]] 0]) / 2}]
     }
     set box [list [expr {($left / $site) * $site}] [$core yMin] [expr {($right / $site) * $site}] $band_top]
-    fence "column_$bit" $box [dict get $members $bit]
+    fence "column_$bit" $box [concat [dict get $members $bit] [dict get $read_registers $bit]]
     incr total [llength [dict get $members $bit]]
 }
-puts [format "regions: 8 channels of 128 read-data registers, 64 columns of %d cells, %d shared cells left free, %d select buffers removed" \
+puts [format "regions: 64 columns of 16 read-data registers and %d cells, %d shared cells left free, %d select buffers removed" \
     [expr {$total / 64}] [expr {[dict size $owner] - $total - [llength $select_buffers]}] [llength $select_buffers]]
+
+# INDEX RING WRITE STAGE
+# The index ring's banks sit in the north-west, and its write stage was placed
+# toward the index pins on the south edge, so the write enable crossed the die
+# through a chain of buffers. The write stage's registers and the logic from
+# them to the banks' write pins are fenced just south of the four banks.
+set index_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_index_ring[./](?:.*[./])?u_bank_\d+[./]u_macro$} [$inst getName]]} {
+        lappend index_banks $inst
+    }
+}
+if {[llength $index_banks] != 4} { error "regions: 4 index banks expected, [llength $index_banks] found" }
+
+set write_cells {}
+foreach bank $index_banks {
+    foreach pin [$bank getITerms] {
+        if {![regexp {^(wen_in|waddr_in|wdata_in|wmask_in)} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        set cone [fanin_cone [$pin getNet]]
+        lappend write_cells {*}$cone
+        foreach inst [concat $cone [list $bank]] {
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                if {$inst eq $bank && ![regexp {^(wen_in|waddr_in|wdata_in|wmask_in)} [[$input getMTerm] getName]]} continue
+                foreach driver [[$input getNet] getITerms] {
+                    set source [$driver getInst]
+                    if {[$driver isOutputSignal] && [[$source getMaster] isSequential] && [string match "u_index_ring*" [$source getName]]} {
+                        lappend write_cells $source
+                    }
+                }
+            }
+        }
+    }
+}
+set write_cells [lsort -unique $write_cells]
+set west [tcl::mathfunc::min {*}[lmap bank $index_banks { [$bank getBBox] xMin }]]
+set east [tcl::mathfunc::max {*}[lmap bank $index_banks { [$bank getBBox] xMax }]]
+set south [tcl::mathfunc::min {*}[lmap bank $index_banks { [$bank getBBox] yMin }]]
+set box [list $west [expr {$south - [um 14.0]}] $east [expr {$south - $halo}]]
+fence "index_write" $box $write_cells
+puts [format "regions: %d index ring write-stage cells fenced below the index banks" [llength $write_cells]]

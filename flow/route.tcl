@@ -15,13 +15,37 @@ set congestion $build_dir/reports/route_congestion.rpt
 file delete $congestion
 global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_file $congestion
 
+# REPAIR AT GLOBAL ROUTE
+# Global-route parasitics read about 100 ps worse than the placement estimate
+# that the clock-tree stage repaired against, mostly on the crossbar and
+# write-crossbar wires, so setup and hold are repaired again on them and the
+# changed nets routed incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 0.0} {
+    free_slvt
+    repair_timing -setup -repair_tns 100 -setup_margin 5
+    bar_slvt
+}
+repair_timing -hold -hold_margin 10 -setup_margin 0
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
 # CROSSBAR BAND
-# Overflowing global-route cells between the port band and the bank row,
-# 10 to 32 um above the core's south edge.
+# Overflowing global-route cells between the port band (10 um) and the
+# south edge of the bank row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set south [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set band [list [expr {$south + 10.0}] [expr {$south + 32.0}]]
+set bank_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_vertex_ring*" [$inst getName]]} {
+        lappend bank_row [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    }
+}
+set band [list [expr {$south + 10.0}] [tcl::mathfunc::min {*}$bank_row]]
 set inside 0
 set total 0
 if {[file exists $congestion]} {

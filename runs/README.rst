@@ -60,6 +60,36 @@ resizer's design area, cells and macros, in um2.
      - not run
      - 15,283
      - 2026-12-20-crossbar-congestion.rst
+   * - clock tree on run E
+     - 6f2f316
+     - global route
+     - -137.5
+     - -23,221
+     - -28.2
+     - 0 / 0
+     - not run
+     - 15,742
+     - 2026-12-20-clock-tree-and-global-route.rst
+   * - read-data registers in the columns, placement
+     - @C1@
+     - global route
+     - -10.2
+     - -215.9
+     - not run
+     - 0 / 0
+     - not run
+     - 15,124
+     - 2026-12-20-clock-tree-and-global-route.rst
+   * - same, clock tree
+     - @C1@
+     - global route
+     - -94.6
+     - -14,520
+     - -35.2
+     - 0 / 0
+     - not run
+     - 15,587
+     - 2026-12-20-clock-tree-and-global-route.rst
 
 
 Surviving mutants

@@ -1,0 +1,68 @@
+======================================
+Clock tree and global route timing
+======================================
+
+The first clock tree (flow/cts.tcl) on placement run E met setup at SS
+(+5.4 ps) and hold at FF (+7.6 ps) against placement parasitics. The global
+route of that database then read the crossbar paths 137.5 ps short at SS:
+
+::
+
+  setup_wns_ss_ps -137.5
+  setup_tns_ss_ps -23221.3
+  hold_wns_ff_ps -28.2
+  u_read_port.vrd_data[5]$_DFF_P_/D   1207.65  1345.17  -137.52 (VIOLATED)
+
+Diagnosis. The read-data registers sat in the bank pairs' channels, so the
+``n+4`` cycle carried the wire across the crossbar band as well as the 16:1
+select, while the ``n+3`` cycle held only the 218 ps access and a few
+microns. After the tree the output registers at the port band are clocked at
+the mean arrival and the read-data registers in the bank row no earlier, so
+no skew helped the long cycle.
+
+Fix. flow/regions.tcl now fences the register behind bit k of every bank
+into crossbar column k, so the wire moves into the ``n+3`` cycle. No register
+was added and the read latency stays 4 cycles. In the same run the index
+ring's write stage was fenced below the index banks (its write enable had
+crossed the die through 17 buffers, -64.1 ps in one placement), and
+placement repairs every violating endpoint instead of the worst one only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - read-data registers in channels (run E)
+     - in their columns
+   * - placed WNS / TNS at SS, ps
+     - -10.9 / -30.8
+     - -10.2 / -215.9
+   * - global-route overflow, all / band
+     - 0 / 0
+     - 0 / 0
+   * - after the tree: setup SS / hold FF, ps (placement parasitics)
+     - +5.4 / +7.6
+     - +5.6 / +8.6
+   * - after the tree: setup WNS / TNS at global route, ps
+     - -137.5 / -23,221
+     - -94.6 / -14,520
+   * - hold at FF at global route, ps
+     - -28.2
+     - -35.2
+   * - macro clock lead SS / FF, ps
+     - 45.3 / 31.4
+     - 50.9 / 34.3
+   * - port registers beyond 30 ps of the mean
+     - 0 of 1,345 (worst 18.5)
+     - 123 of 1,345 (worst 34.1)
+   * - cells after the tree and repair
+     - 68,108
+     - 66,991
+
+The worst paths at global route are now the write crossbar's bank data
+registers (-94.6 ps), the read address broadcast to bank 4 (-82.8 ps) and
+the output registers of vrd_data (-82.2 ps). The route stage therefore
+repairs setup and hold again on global-route parasitics before it checks the
+figure. The port-register spread of the second tree misses the 30 ps bar on
+123 registers and is open.
+
+Not checked: the shift mode, and any figure after detailed route.

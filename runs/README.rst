@@ -71,7 +71,7 @@ resizer's design area, cells and macros, in um2.
      - 15,742
      - 2026-12-20-clock-tree-and-global-route.rst
    * - read-data registers in the columns, placement
-     - @C1@
+     - 7ad8890
      - global route
      - -10.2
      - -215.9
@@ -81,7 +81,7 @@ resizer's design area, cells and macros, in um2.
      - 15,124
      - 2026-12-20-clock-tree-and-global-route.rst
    * - same, clock tree
-     - @C1@
+     - 7ad8890
      - global route
      - -94.6
      - -14,520

@@ -188,6 +188,17 @@ small margin or waste.
      - Each entry compares its own index. An A/B simulation of the RTL
        against Yosys's reading gave 6,151 mismatches before and 0 after.
      - ``signoff --only mutants`` baseline, every run
+   * - R20
+     - With the read-data registers in the bank channels, the ``n+4`` cycle
+       carried up to 200 um of wire across the crossbar band as well as the
+       16:1 select. After the clock tree, global route read it 137.5 ps
+       short at SS.
+     - high
+     - Each bank's bit-k register sits in crossbar column k, which moves the
+       wire into the ``n+3`` cycle beside the 218 ps access. No register is
+       added and the latency stays 4 cycles.
+     - global-route timing of the route stage; ``+test=banks`` for the
+       latency
 
 These points were worked through and found consistent: 12 index lanes cover
 8 vertices at any alignment, consecutive slots never put two writes on one

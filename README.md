@@ -13,27 +13,31 @@ chip carries 12 copies.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed database (commit 6f2f316): the 16 vertex
-banks in mirrored pairs above the crossbar band on the south edge, and the
-index ring and patch queue in the north-west.
+The picture shows the placed database (commit 7ad8890): the 16 vertex
+banks in mirrored pairs above the crossbar band on the south edge, the 64
+crossbar columns in that band, and the index ring and patch queue in the
+north-west.
 
 ## Status
 
 **Not signed off.** The RTL is complete at full size, the testbench passes
-all twelve runs with mutants, and the flow reaches placement and global
-route on the designed floorplan. Clock tree, routing, GDS and the full
+all twelve runs with mutants, and the flow reaches the clock tree and global
+route on the designed floorplan. Detailed routing, GDS and the full
 `signoff` run are not done yet, so most sign-off checks have not run. The
 open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`) | bench `test=workload`, 6f2f316 |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, 6f2f316 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (4 survivors listed in runs/README.rst) | `signoff --only mutants`, 6f2f316 |
-| line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, 6f2f316 |
-| placed setup slack at SS, func | WNS no worse than -45 ps at placement | -10.9 ps (TNS -30.8 ps), ideal clocks | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
-| global-route overflow in the crossbar band | none | 0 (0 in the whole design) | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
-| outline | 2:1, long side south, 50% start | core 244.08 x 122.04 um, die 246.24 x 124.20 um, 49.9% at floorplan | run E of runs/2026-12-20-crossbar-congestion.rst, 6f2f316 |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | bench `test=workload`, 30570b3 |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, 30570b3 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (4 survivors listed in runs/README.rst) | `signoff --only mutants`, 30570b3 |
+| line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, 30570b3 |
+| placed setup slack at SS, func | WNS no worse than -45 ps at placement | -10.2 ps (TNS -215.9 ps), ideal clocks; -15.4 ps in a second run of the same scripts | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 and 30570b3 |
+| global-route overflow in the crossbar band | none | 0 (0 in the whole design) | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 |
+| outline | 2:1, long side south, 50% start | core 244.08 x 122.04 um, die 246.24 x 124.20 um, 49.9% at floorplan | 7ad8890 |
+| setup after the clock tree, global-route parasitics | no negative slack | -94.6 ps before the route stage's repair | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 |
+| macro clock lead | about 50 ps at SS | 50.9 ps at SS, 34.3 ps at FF | same |
+| port registers within 30 ps of the mean arrival | all | 123 of 1,345 beyond (worst 34.1 ps) | same |
 | cells | about 50,000 | 62,259 synthesized (LANES = 6) | runs/2026-12-20-trial-synthesis.rst, bbd1b29 |
 | setup and hold, both modes, SS/TT/FF | no negative slack | not run (no routed database) | |
 | static IR drop | at most 2% per rail | not run | |
@@ -50,6 +54,7 @@ platform, OpenROAD, Yosys with `read_slang`, Verilator and Python 3.
 bash .ci/run          # the test command: sign-off on RTL and bench with mutants,
                       # the flow to placement, its floorplan check, and the early sign-off
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
+make cts route        # clock tree, then global and detailed route (route stops on a missed figure)
 make groute           # global route and the crossbar-band overflow report
 make check            # floorplan, pin, macro and scan-chain check on the placed database
 make image            # the placed picture

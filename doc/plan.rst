@@ -452,7 +452,11 @@ bank row starts at y = 36 um. The crossbar-band run record gives the runs.
 
 The bank row is 8 x (2 x 8.36 + 7) = 189.8 um wide and 33.6 um plus halo
 deep. It sits east of the west corridor, centred under the read pin group as
-far as the outline allows. The 7 um channels are shorter than the tap cells'
+far as the outline allows. The index ring's four macros form two such pairs
+in the north-west. The patch queue's two 32x46 macros both stay R0, each
+with a 7 um gap to its west, because their pins stand on every M4 track and
+two such edges facing one channel left the detailed router no access. The
+7 um channels are shorter than the tap cells'
 row spacing, so a script places taps in every short row beside a macro.
 Macros stay in R0 or MY.
 

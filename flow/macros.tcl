@@ -77,7 +77,17 @@ set y [expr {$top - int(ceil(double($height) / $row)) * $row}]
 set x [place_pairs $index_banks $x $y $channel]
 set height [[[lindex $queues 0] getMaster] getHeight]
 set y [expr {$top - int(ceil(double($height) / $row)) * $row}]
-place_pairs $queues $x $y $channel
+
+# The 32x46 register file has a pin on every M4 track of its west edge, and
+# two such edges facing one 7 um channel left the detailed router no access
+# (DRT-0255). Both queues stay R0, each with its own 7 um gap to the west.
+foreach queue $queues {
+    set x [expr {$x + $channel}]
+    $queue setOrient R0
+    $queue setLocation $x $y
+    $queue setPlacementStatus FIRM
+    set x [expr {$x + [whole_sites [[$queue getMaster] getWidth]]}]
+}
 
 foreach inst [concat $vertex_banks $index_banks $queues] {
     set box [$inst getBBox]

@@ -65,4 +65,25 @@ repairs setup and hold again on global-route parasitics before it checks the
 figure. The port-register spread of the second tree misses the 30 ps bar on
 123 registers and is open.
 
+The route stage's repair on global-route parasitics then brought setup to
+-31.7 ps (TNS -466.2 ps) and hold at FF to -3.5 ps with 905 hold buffers,
+still without overflow, so detailed routing started. It stopped in its first
+iteration:
+
+::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net
+    u_patch_intake.u_queue_high.read_data\[0\] in worker of routeBox
+    ( 71820 103740 ) ( 75810 107730 ).
+  Failed to find a path between pin u_patch_intake.u_queue_high.u_macro/wclk
+
+Diagnosis. Every failing pin belonged to the two patch-queue macros. The
+32x46 register file has a signal pin on every M4 track of its west edge
+(0.096 um apart, against 0.144 um on the 128x64), and the pair was placed MY
+then R0, so two such edges faced one 7 um channel. The vertex and index
+pairs, whose pins stand on every other track, gave no error.
+
+Fix. flow/macros.tcl places both queues R0, each with its own 7 um gap to
+the west, so no two queue pin edges face each other.
+
 Not checked: the shift mode, and any figure after detailed route.

@@ -90,6 +90,16 @@ resizer's design area, cells and macros, in um2.
      - not run
      - 15,587
      - 2026-12-20-clock-tree-and-global-route.rst
+   * - same, route stage
+     - 7ad8890
+     - detailed route (stopped, DRT-0255)
+     - -31.7
+     - -466.2
+     - -3.5
+     - 0 / 0
+     - not run
+     -
+     - 2026-12-20-clock-tree-and-global-route.rst
 
 
 Surviving mutants

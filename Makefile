@@ -18,7 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
 
-.PHONY: all views synth floorplan place groute image check ci-flow cts route eco final clean FORCE
+.PHONY: all views synth floorplan place groute image check ci-flow cts route eco final scan-shift four-state clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -128,6 +128,17 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/gds
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
 	klayout -b -r flow/gds_check.py -rd gds=$@ -rd top=laholm_tess -rd allow=fakeregfile
+
+# OWN CHECKS
+# A shift through every scan chain of the placed netlist, and a four-state
+# Icarus run of the RTL in which no control output is unknown after reset.
+scan-shift: $(BUILD_DIR)/place.odb
+	mkdir -p build/dft
+	python3 scripts/scan_shift.py --odb $(BUILD_DIR)/place.odb --work build/dft/scan_shift 2>&1 | tee build/dft/scan_shift.log
+
+four-state:
+	mkdir -p build/dft
+	scripts/four_state.sh rtl 2>&1 | tee build/dft/four_state.log
 
 # CHECKS
 check: $(BUILD_DIR)/place.odb

@@ -1,6 +1,6 @@
-==============================================
+================================================
 Scan shift and four-state runs of commit 4b64990
-==============================================
+================================================
 
 scripts/scan_shift.py writes the netlist of the placed database, models the
 cells from the SS LVT Liberty functions, traces every chain back from its

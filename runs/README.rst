@@ -101,6 +101,26 @@ resizer's design area, cells and macros, in um2.
      -
      - 2026-12-20-clock-tree-and-global-route.rst
 
+   * - patch queue macros both R0, placement
+     - 4b64990
+     - placement
+     - -8.9
+     - -103.1
+     - not run
+     - 0 / 0 (CI run)
+     - not run
+     - 15,134
+     - 2026-12-20-clock-tree-and-global-route.rst
+   * - same, clock tree (placement parasitics)
+     - 4b64990
+     - clock tree
+     - +5.1
+     - 0
+     - +7.4
+     -
+     - not run
+     - 15,591
+     - 2026-12-20-clock-tree-and-global-route.rst
 
 Surviving mutants
 =================

@@ -13,7 +13,7 @@ chip carries 12 copies.
 
 ![Placed layout](runs/place.png)
 
-The picture shows the placed database (commit 7ad8890): the 16 vertex
+The picture shows the placed database (commit 4b64990): the 16 vertex
 banks in mirrored pairs above the crossbar band on the south edge, the 64
 crossbar columns in that band, and the index ring and patch queue in the
 north-west.
@@ -32,12 +32,14 @@ open items stand in `signoff/pending`.
 | read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_read_latency_cycles`) | bench `test=banks`, 30570b3 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (4 survivors listed in runs/README.rst) | `signoff --only mutants`, 30570b3 |
 | line and branch coverage | 90% | passed (3 of 3 items) | `signoff --only coverage`, 30570b3 |
-| placed setup slack at SS, func | WNS no worse than -45 ps at placement | -10.2 ps (TNS -215.9 ps), ideal clocks; -15.4 ps in a second run of the same scripts | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 and 30570b3 |
-| global-route overflow in the crossbar band | none | 0 (0 in the whole design) | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 |
-| outline | 2:1, long side south, 50% start | core 244.08 x 122.04 um, die 246.24 x 124.20 um, 49.9% at floorplan | 7ad8890 |
-| setup after the clock tree, global-route parasitics | no negative slack | -94.6 ps before the route stage's repair | runs/2026-12-20-clock-tree-and-global-route.rst, 7ad8890 |
-| macro clock lead | about 50 ps at SS | 50.9 ps at SS, 34.3 ps at FF | same |
-| port registers within 30 ps of the mean arrival | all | 123 of 1,345 beyond (worst 34.1 ps) | same |
+| placed setup slack at SS, func | WNS no worse than -45 ps at placement | -8.9 ps (TNS -103.1 ps), ideal clocks; -13.0 ps in a second run of the same scripts | runs/2026-12-20-clock-tree-and-global-route.rst, 4b64990 |
+| global-route overflow in the crossbar band | none | 0 (0 in the whole design) | same, 4b64990 |
+| outline | 2:1, long side south, 50% start | core 244.08 x 122.04 um, die 246.24 x 124.20 um, 49.9% at floorplan | 4b64990 |
+| setup and hold after the clock tree, placement parasitics | no negative slack | setup +5.1 ps at SS, hold +7.4 ps at FF | `make cts`, 4b64990 |
+| macro clock lead | about 50 ps at SS | 43.8 ps at SS, 34.2 ps at FF | same |
+| port registers within 30 ps of the mean arrival | all | all 1,345 (worst 16.3 ps) | same |
+| scan shift through every chain | every chain shifts | pass: 7 chains of 1,348 flops on `core_clk`, 1 of 89 on `fabric_clk` | `make scan-shift`, 4b64990 |
+| four-state run, no unknown control output after reset | none unknown | fail: Icarus does not elaborate the RTL; `ahb_hreadyout` X after fabric reset on an equivalent copy | `make four-state`, 383027b |
 | cells | about 50,000 | 62,259 synthesized (LANES = 6) | runs/2026-12-20-trial-synthesis.rst, bbd1b29 |
 | setup and hold, both modes, SS/TT/FF | no negative slack | not run (no routed database) | |
 | static IR drop | at most 2% per rail | not run | |
@@ -58,6 +60,8 @@ make cts route        # clock tree, then global and detailed route (route stops 
 make groute           # global route and the crossbar-band overflow report
 make check            # floorplan, pin, macro and scan-chain check on the placed database
 make image            # the placed picture
+make scan-shift       # shift through every scan chain of the placed netlist
+make four-state       # four-state Icarus run: no unknown control output after reset
 ```
 
 `build/` holds every generated file and is never committed. A stage reruns
@@ -73,7 +77,7 @@ when the content of one of its inputs changes.
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | the ROM generator and the floorplan check |
+| `scripts/` | the ROM generator, the floorplan check, the scan-shift and four-state checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |

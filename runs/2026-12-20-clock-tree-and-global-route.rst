@@ -86,4 +86,15 @@ pairs, whose pins stand on every other track, gave no error.
 Fix. flow/macros.tcl places both queues R0, each with its own 7 um gap to
 the west, so no two queue pin edges face each other.
 
+The second attempt (commit 4b64990) placed, built the tree (setup +5.1 ps,
+hold +7.4 ps, every port register within 30 ps of the mean) and repaired at
+global route to -39.1 ps setup (TNS -662.5 ps) and -8.5 ps hold, with no
+overflow. Detailed routing stopped again with DRT-0255, now on three nets of
+``u_queue_high`` only (a read-data bit, a write-data bit and the macro clock
+net of its pair), in the 7 um gap west of it. The gap still holds standard
+cells, and we expect their rails and pins to take the tracks that pins on
+every M4 track need for their vias, but this is not verified. The next
+attempt puts a hard placement blockage over each gap in front of a 32x46 pin
+edge, or widens the gap, and is not run yet.
+
 Not checked: the shift mode, and any figure after detailed route.

@@ -121,6 +121,16 @@ resizer's design area, cells and macros, in um2.
      - not run
      - 15,591
      - 2026-12-20-clock-tree-and-global-route.rst
+   * - same, route stage
+     - 4b64990
+     - detailed route (stopped, DRT-0255 on 3 nets)
+     - -39.1
+     - -662.5
+     - -8.5
+     - 0 / 0
+     - not run
+     -
+     - 2026-12-20-clock-tree-and-global-route.rst
 
 Surviving mutants
 =================

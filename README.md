@@ -22,9 +22,11 @@ north-west.
 
 **Not signed off.** The RTL is complete at full size, the testbench passes
 all twelve runs with mutants, and the flow reaches the clock tree and global
-route on the designed floorplan. Detailed routing, GDS and the full
-`signoff` run are not done yet, so most sign-off checks have not run. The
-open items stand in `signoff/pending`.
+route on the designed floorplan. Detailed routing stops on three nets at the
+patch queue's pin edge (DRT-0255), so there is no routed database, GDS or
+full `signoff` run yet, and most sign-off checks have not run. The open
+items stand in `signoff/pending`; the run records in `runs/` give the
+figures and what failed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +43,8 @@ open items stand in `signoff/pending`.
 | scan shift through every chain | every chain shifts | pass: 7 chains of 1,348 flops on `core_clk`, 1 of 89 on `fabric_clk` | `make scan-shift`, 4b64990 |
 | four-state run, no unknown control output after reset | none unknown | fail: Icarus does not elaborate the RTL; `ahb_hreadyout` X after fabric reset on an equivalent copy | `make four-state`, 383027b |
 | cells | about 50,000 | 62,259 synthesized (LANES = 6) | runs/2026-12-20-trial-synthesis.rst, bbd1b29 |
-| setup and hold, both modes, SS/TT/FF | no negative slack | not run (no routed database) | |
+| setup and hold at global route after the route stage's repair | no negative slack | setup -39.1 ps at SS, hold -8.5 ps at FF | runs/2026-12-20-clock-tree-and-global-route.rst, 4b64990 |
+| setup and hold, both modes, SS/TT/FF, extracted | no negative slack | not run (no routed database) | |
 | static IR drop | at most 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | port budgets, Vt mix, clock skew | as the limits | not run | |

@@ -199,6 +199,17 @@ small margin or waste.
        added and the latency stays 4 cycles.
      - global-route timing of the route stage; ``+test=banks`` for the
        latency
+   * - R21
+     - The 32x46 register file has a signal pin on every M4 track of its
+       west edge. Placed as a facing MY and R0 pair, the two patch-queue
+       macros put two such edges across one 7 um channel, and detailed
+       routing stopped with DRT-0255 on their pins.
+     - high
+     - Both queues are R0, each with its own 7 um gap to the west. A second
+       run still stopped on three nets in the gap with cells in it, so the
+       gaps now carry hard placement blockages. Open until a detailed route
+       passes.
+     - detailed route of the route stage
 
 These points were worked through and found consistent: 12 index lanes cover
 8 vertices at any alignment, consecutive slots never put two writes on one

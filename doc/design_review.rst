@@ -206,8 +206,9 @@ small margin or waste.
        routing stopped with DRT-0255 on their pins.
      - high
      - Both queues are R0, each with its own 7 um gap to the west. A second
-       run still stopped on three nets in the gap with cells in it, so the
-       gaps now carry hard placement blockages. Open until a detailed route
+       run still stopped on three nets in the gap with cells in it. Hard
+       placement blockages over the gaps made global placement diverge
+       (GPL-0305), so they were taken out. Open until a detailed route
        passes.
      - detailed route of the route stage
 

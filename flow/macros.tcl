@@ -81,10 +81,7 @@ set y [expr {$top - int(ceil(double($height) / $row)) * $row}]
 # The 32x46 register file has a pin on every M4 track of its west edge, and
 # two such edges facing one 7 um channel left the detailed router no access
 # (DRT-0255). Both queues stay R0, each with its own 7 um gap to the west.
-# The gap itself is kept free of cells, so that the router has every track
-# there for the pins' vias.
 foreach queue $queues {
-    odb::dbBlockage_create $block $x $y [expr {$x + $channel}] [expr {$y + [[$queue getMaster] getHeight]}]
     set x [expr {$x + $channel}]
     $queue setOrient R0
     $queue setLocation $x $y

@@ -93,8 +93,16 @@ overflow. Detailed routing stopped again with DRT-0255, now on three nets of
 ``u_queue_high`` only (a read-data bit, a write-data bit and the macro clock
 net of its pair), in the 7 um gap west of it. The gap still holds standard
 cells, and we expect their rails and pins to take the tracks that pins on
-every M4 track need for their vias, but this is not verified. The next
-attempt puts a hard placement blockage over each gap in front of a 32x46 pin
-edge, or widens the gap, and is not run yet.
+every M4 track need for their vias, but this is not verified. A third
+attempt put a hard placement blockage over each gap (commit bb75c73); global
+placement then diverged in two runs:
+
+::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
+    resulting in an invalid step length (Inf or NaN).
+
+The blockages were taken out again. Wider gaps, or a soft blockage applied
+only for detailed placement, are the next ideas and have not been run.
 
 Not checked: the shift mode, and any figure after detailed route.

@@ -49,6 +49,26 @@ figures and what failed.
 | DRC, LVS, antennas | clean | not run | |
 | port budgets, Vt mix, clock skew | as the limits | not run | |
 
+Closed: the RTL of every unit at full size (LANES = 6), the bench with its
+twelve runs, coverage and mutants, placed timing at SS within the -45 ps
+target, a global route without overflow, and the scan shift through every
+chain.
+
+Open:
+
+* Detailed route stops with DRT-0255 at the patch queue's pin edge (design
+  review row R21), so GDS, extraction, power, IR drop, DRC, LVS and the full
+  sign-off run wait for it.
+* The four-state check fails: Icarus does not elaborate the RTL, and the AHB
+  slave's power-up flag has no reset.
+* A fabric reset of 4 to 8 cycles that cuts a data phase can leave a stray
+  ERROR on an idle bus (review row R18).
+* Four mutants survive, each with its reason in `runs/README.rst`.
+* The global placer does not repeat exactly at a fixed thread count here;
+  two runs of one commit differed by up to 53 ps of WNS.
+* The locked limits give `cells = 100000`, twice the planned 50,000 of the
+  requirements (pending row `lock-cells`).
+
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the

@@ -110,3 +110,18 @@ min = 1.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 6
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 247.374 x 124.740 um (core 245.214 x 122.580 um, 2:1, long side south,
+# 50% at floorplan), as stated at the freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 30858
+
+[[goal]]
+figure = "die_width_um"
+max = 247.375
+
+[[goal]]
+figure = "die_height_um"
+max = 124.741

@@ -22,7 +22,6 @@ module tess_read_port (
   logic [7:0][3:0]   issue_bank;
   logic [8*16-1:0]   select_next;
   logic [8*16-1:0]   select;
-  logic [8*16-1:0]   select_active;
   logic [7:0]        data_valid;
   logic [16*64-1:0]  bank_data;
   logic [8*64-1:0]   lane_data;
@@ -173,13 +172,9 @@ module tess_read_port (
   end
 
   // READ CROSSBAR
-  // The select is forced low in reset so that the output lanes read 0 from the first
-  // reset cycle on, even when the reset lasts a single cycle.
-  assign select_active = select & {128{!rst}};
-
   tess_read_xbar u_xbar (
     .bank_data (bank_data),
-    .select    (select_active),
+    .select    (select),
     .lane_data (lane_data)
   );
 
@@ -201,8 +196,15 @@ module tess_read_port (
     end
   end
 
+  // The output register is cleared by the reset itself rather than through the
+  // crossbar select, which kept the reset off the crossbar's 16:1 paths. The lanes
+  // still read 0 from the first reset cycle on, even after a single reset cycle.
   always_ff @(posedge clk) begin
-    vrd_data <= lane_data;
+    if (rst) begin
+      vrd_data <= '0;
+    end else begin
+      vrd_data <= lane_data;
+    end
   end
 
 endmodule

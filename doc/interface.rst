@@ -296,6 +296,44 @@ A patch gives ``n`` lines (``i`` = 0 to ``n`` - 1) of ``d`` + 1 vertices
 (``j`` = 0 to ``d``), ``n`` x (``d`` + 1) vertices in all.
 
 
+Patch intake
+============
+
+The intake holds a patch from the cycle after it transfers to the cycle in
+which the factor unit takes it. It holds at most 34 patches, 32 in the patch queue and two in
+the head and skid registers that feed the factor unit. ``patch_ready`` is
+high in cycle ``t`` + 1 exactly when the intake holds at most 32 patches in
+cycle ``t``, so the patches that transfer in cycles ``t`` and ``t`` + 1
+always fit. Inside the intake, ready is set when at most 30 patches are
+queued, the one in the port register included. That is the rule above,
+because the head and skid registers take the next patch from the queue
+whenever one of them is free, also while the factor unit is stalled. A core
+reset empties the intake, and ``patch_ready`` stays low until the reset has
+ended (see Resets).
+
+The factor unit holds three patches. When they and the tag FIFO are full,
+the factor unit takes a patch from the intake in the cycle after each tag
+beat transfers. With ``patch_tag_ready`` held low and a patch offered in
+every cycle to an idle block, the port behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - ``patch_ready``
+   * - patches offered from the first cycle
+     - high for 41 transfers in consecutive cycles, which fill the tag FIFO,
+       the factor unit and the intake, then low
+   * - one tag beat transfers
+     - stays low, with 33 patches held in the intake
+   * - a second tag beat transfers in cycle ``c``
+     - high in cycles ``c`` + 3 and ``c`` + 4, so two more patches transfer,
+       and low from ``c`` + 5
+
+Gaps between the patches do not change the count of 41.
+
+
 Factor rules
 ============
 

@@ -420,6 +420,11 @@ module laholm_tess_tb;
   bit          patch_presenting = 1'b0;
   logic [127:0] patch_current = '0;
   int          stall_accepted = 0;
+  bit          patch_ready_before = 1'b0;
+  int          patch_rise_cycle = -1;
+  int          patch_fall_cycle = -1;
+  int          tag_grant = 0;                // beats taken while the tag stream is otherwise held
+  int          tag_taken_cycle = -1;
 
   function automatic void clear_core_state();
     shape_queue.delete();
@@ -594,7 +599,7 @@ module laholm_tess_tb;
   // TAG STREAM
   function automatic void receive_tags();
     logic [34:0] expected;
-    patch_tag_ready = core_in_reset ? 1'b0 : ready_value(tag_ready_mode, tag_ready_percent, 16'hFFFF);
+    patch_tag_ready = core_in_reset ? 1'b0 : ready_value(tag_ready_mode, tag_ready_percent, 16'hFFFF) || tag_grant > 0;
     if (tag_held && (!patch_tag_valid || patch_tag_data != tag_held_data))
       fail($sformatf("tag beat %09h changed to valid %0b data %09h before it transferred", tag_held_data, patch_tag_valid, patch_tag_data));
     tag_held = 1'b0;
@@ -615,6 +620,10 @@ module laholm_tess_tb;
       fail($sformatf("tag beat {first_slot %0d, tag %06h}, expected {first_slot %0d, tag %06h}",
                      patch_tag_data[34:24], patch_tag_data[23:0], expected[34:24], expected[23:0]));
     tags_seen++;
+    if (tag_grant > 0) begin
+      tag_grant--;
+      tag_taken_cycle = core_cycle;
+    end
   endfunction
 
   // INDEX STREAM
@@ -792,6 +801,11 @@ module laholm_tess_tb;
                  (noise ? 92'({core_random(), core_random(), core_random()}) : '0);
     if (window_active && !patch_presenting)
       window_starved++;
+    if (patch_ready && !patch_ready_before)
+      patch_rise_cycle = core_cycle;
+    if (!patch_ready && patch_ready_before)
+      patch_fall_cycle = core_cycle;
+    patch_ready_before = patch_ready;
     if (patch_presenting && patch_ready) begin
       accept_patch(patch_current);
       stall_accepted++;
@@ -2036,10 +2050,58 @@ module laholm_tess_tb;
     ahb_noise = 1'b0;
   endtask
 
+  // 34 patches in the intake, 3 in the factor unit and 4 in the tag FIFO
+  localparam int TAG_STALL_PATCHES = 41;
+
   task automatic run_tags();
     int accepted_early;
     int accepted_late;
-    default_traffic();
+    int start;
+    int taken;
+
+    // intake depth with the tag stream held, from an idle block
+    for (int round = 0; round < 2; round++) begin
+      default_traffic();
+      tag_ready_mode = READY_LOW;
+      start = core_cycle;
+      stall_accepted = 0;
+
+      // The second round leaves one patch alone at the intake's head before the rest arrive,
+      // so the depth is also checked when the skid register must fill from a standing queue.
+      if (round == 1) begin
+        for (int patch = 0; patch < 8; patch++)
+          patch_queue.push_back(make_case(2, 1, 24'(32'hF100 + patch)));
+        cycles(30);
+        if (stall_accepted != 8 || patch_fall_cycle > start)
+          fail($sformatf("%0d of 8 patches transferred with patch_tag_ready low, patch_ready %0b", stall_accepted, patch_ready));
+      end
+      for (int patch = stall_accepted; patch < TAG_STALL_PATCHES + 6; patch++)
+        patch_queue.push_back(make_case(2, 1, 24'(32'hF000 + 256 * round + patch)));
+      cycles(TAG_STALL_PATCHES + 40);
+      if (patch_fall_cycle <= start || patch_rise_cycle > start || stall_accepted != TAG_STALL_PATCHES)
+        fail($sformatf("round %0d with patch_tag_ready low: %0d patches transferred before patch_ready fell, expected %0d",
+                       round, stall_accepted, TAG_STALL_PATCHES));
+
+      // one beat leaves 33 patches in the intake and keeps ready low, the second leaves 32
+      tag_grant = 1;
+      wait (tag_grant == 0);
+      cycles(30);
+      if (patch_rise_cycle > start || stall_accepted != TAG_STALL_PATCHES)
+        fail($sformatf("patch_ready rose after one tag beat from a full stall (%0d patches transferred)", stall_accepted));
+      tag_grant = 1;
+      wait (tag_grant == 0);
+      taken = tag_taken_cycle;
+      cycles(30);
+      if (patch_rise_cycle != taken + 3 || patch_fall_cycle != taken + 5 || stall_accepted != TAG_STALL_PATCHES + 2)
+        fail($sformatf("second tag beat in cycle %0d: patch_ready rose in cycle %0d and fell in %0d after %0d more patches, expected %0d, %0d and 2",
+                       taken, patch_rise_cycle, patch_fall_cycle, stall_accepted - TAG_STALL_PATCHES, taken + 3, taken + 5));
+      $display("tags: round %0d, patch_ready fell after %0d patches, rose 3 cycles after the second tag beat and took 2 more",
+               round, TAG_STALL_PATCHES);
+      tag_ready_mode = READY_ALWAYS;
+      drain("tags, intake depth", 5000);
+    end
+    check_counters("tags, intake depth");
+
     patch_supply = SUPPLY_SMALL;
     cycles(1500);
     tag_ready_mode = READY_LOW;

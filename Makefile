@@ -135,16 +135,68 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/gds
 	klayout -b -r flow/gds_check.py -rd gds=$@ -rd top=laholm_tess -rd allow=fakeregfile
 
 # HAND-OFF VIEWS
-# Timing models are written one corner a session.
+# Each timing model is written in a session with only its own corner loaded,
+# and each is then read back alone and compared arc by arc with the block.
+# Each mode's SDC is written out resolved, so that it sources nothing.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: $(HANDOFF_DIR)/laholm_tess_ss.lib $(HANDOFF_DIR)/laholm_tess_ff.lib $(HANDOFF_DIR)/laholm_tess.gds
+HANDOFF_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/laholm_tess.gds $(HANDOFF_DIR)/laholm_tess.lef $(HANDOFF_DIR)/laholm_tess.v \
+	$(HANDOFF_DIR)/laholm_tess_physical.v $(HANDOFF_DIR)/laholm_tess_ss.spef $(HANDOFF_DIR)/laholm_tess_ff.spef \
+	$(HANDOFF_DIR)/laholm_tess_func.sdc $(HANDOFF_DIR)/laholm_tess_shift.sdc $(HANDOFF_DIR)/laholm_tess_pins.tsv \
+	$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/laholm_tess_%.lib)
+HANDOFF_REPORTS := $(HANDOFF_MODELS:%=$(BUILD_DIR)/reports/views_compare_%.txt) \
+	$(BUILD_DIR)/reports/pin_check.txt $(BUILD_DIR)/reports/pin_check_swapped.txt
+VIEW_DEPS := $(call stamp,$(BUILD_DIR)/final.odb flow/views.tcl flow/checks.tcl)
+SPEF_DEPS := $(call stamp,$(BUILD_DIR)/final_ss.spef $(BUILD_DIR)/final_ff.spef)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
-$(HANDOFF_DIR)/laholm_tess_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
+$(BUILD_DIR)/final_ss.spef $(BUILD_DIR)/final_ff.spef: $(BUILD_DIR)/final.odb
+
+$(HANDOFF_DIR)/laholm_tess_%.lib: $(VIEW_DEPS) $(SPEF_DEPS) $(call stamp,constraints/laholm_tess_func.sdc constraints/laholm_tess_shift.sdc)
+	VIEW_SESSION=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
+
+$(BUILD_DIR)/reports/views_compare_%.txt: $(HANDOFF_DIR)/laholm_tess_%.lib $(HANDOFF_DIR)/laholm_tess.lef
+	VIEW_SESSION=model_check VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_check_$*.log
+
+$(HANDOFF_DIR)/laholm_tess_%.sdc: $(VIEW_DEPS) $(SPEF_DEPS) $(call stamp,constraints/laholm_tess_func.sdc constraints/laholm_tess_shift.sdc flow/corners.tcl)
+	VIEW_SESSION=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*_sdc.log
+
+$(HANDOFF_DIR)/laholm_tess.lef $(HANDOFF_DIR)/laholm_tess.v $(HANDOFF_DIR)/laholm_tess_physical.v &: $(VIEW_DEPS)
+	VIEW_SESSION=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
+
+$(HANDOFF_DIR)/laholm_tess_%.spef: $(BUILD_DIR)/final_%.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_DIR)/laholm_tess.gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
+
+# PIN ORDER
+# The table of the final database's pins is checked against the intended
+# order and against the abstract. The check must also fail on a copy of the
+# table in which two south pins on one layer trade places.
+$(HANDOFF_DIR)/laholm_tess_pins.tsv: $(call stamp,$(BUILD_DIR)/final.odb scripts/pin_table.tcl)
+	$(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(BUILD_DIR)/logs/pin_table.log
+
+PIN_CHECK = python3 scripts/check_pins.py --order flow/pin_order.tcl --lef $(HANDOFF_DIR)/laholm_tess.lef --table
+$(BUILD_DIR)/reports/pin_check.txt: $(HANDOFF_DIR)/laholm_tess_pins.tsv $(HANDOFF_DIR)/laholm_tess.lef flow/pin_order.tcl scripts/check_pins.py
+	$(PIN_CHECK) $< 2>&1 | tee $(BUILD_DIR)/logs/pin_check.log
+	cp $(BUILD_DIR)/logs/pin_check.log $@
+
+$(BUILD_DIR)/reports/pin_check_swapped.txt: $(BUILD_DIR)/reports/pin_check.txt
+	mkdir -p $(BUILD_DIR)/views_work
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "south" && $$2 == 2) first = $$3; if ($$1 == "south" && $$2 == 4) second = $$3; next } \
+		$$1 == "south" && $$2 == 2 { $$3 = second } $$1 == "south" && $$2 == 4 { $$3 = first } { print }' \
+		$(HANDOFF_DIR)/laholm_tess_pins.tsv $(HANDOFF_DIR)/laholm_tess_pins.tsv > $(BUILD_DIR)/views_work/pins_swapped.tsv
+	if $(PIN_CHECK) $(BUILD_DIR)/views_work/pins_swapped.tsv > $(BUILD_DIR)/logs/pin_check_swapped.log 2>&1; then \
+		cat $(BUILD_DIR)/logs/pin_check_swapped.log; echo "pin check: passed a table with a swapped pair"; exit 1; fi
+	cat $(BUILD_DIR)/logs/pin_check_swapped.log
+	grep -q '^FAIL table against the pin order' $(BUILD_DIR)/logs/pin_check_swapped.log
+	grep -q '^FAIL table against the abstract' $(BUILD_DIR)/logs/pin_check_swapped.log
+	cp $(BUILD_DIR)/logs/pin_check_swapped.log $@
 
 # OWN CHECKS
 # A shift through every scan chain of the placed netlist, and a four-state

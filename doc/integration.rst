@@ -4,12 +4,86 @@ Integration notes
 
 Laholm-TESS is hardened once, flat, at ``LANES`` = 6, and the chip carries
 12 instances of ``laholm_tess``, one in each graphics processing cluster.
-Every instance is the same hard block with the same views. Its outline,
-pins and obstructions are those of the LEF abstract.
+Every instance is the same hard block with the same views. The block is
+247.374 x 124.740 um, with its pins on the south and west edges, and it
+abuts other cluster blocks on the north and east.
 
 The behaviour at the ports and registers is specified in the Laholm-TESS
 interface specification. These notes cover what the chip must provide and
 what its users must keep to.
+
+Every figure below names the run that made it. Two runs stand behind them
+so far, and each table is refreshed from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it is
+   * - first sign-off run
+     - the sign-off report of the first full run from a clean checkout
+       (RTL ad7db71), on its final database, in modes ``func`` and
+       ``shift`` at SS, TT and FF
+   * - first views run
+     - ``make handoff`` on the final database of the first sign-off run,
+       with the comparison of each timing model against the block
+
+
+Hand-off views
+==============
+
+``make handoff`` writes every view into ``build/flow/handoff/`` from the
+final database and its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``laholm_tess.gds``
+     - routed layout. The kit has no layout for the fakeregfile macros, so
+       each is an empty cell of the LEF's name, to be treated the same way
+       in the chip merge.
+   * - ``laholm_tess.lef``
+     - abstract: the die outline, every signal pin on its edge and layer,
+       ``VDD`` and ``VSS`` on M9, obstructions as under Keep-outs below
+   * - ``laholm_tess_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``
+     - timing models of ``func``
+   * - ``laholm_tess_shift_ss.lib``, ``_shift_ff.lib``
+     - timing models of ``shift``
+   * - ``laholm_tess.v``
+     - netlist without fillers and taps, for timing and simulation
+   * - ``laholm_tess_physical.v``
+     - netlist with every instance and supply pin, for layout versus
+       schematic
+   * - ``laholm_tess_ss.spef``, ``laholm_tess_ff.spef``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so both hold the same extraction, and TT uses it too.
+   * - ``laholm_tess_func.sdc``, ``laholm_tess_shift.sdc``
+     - the block's constraints of each mode as the timer holds them after
+       the clock tree, every value written out. They source no file.
+   * - ``laholm_tess_pins.tsv``
+     - every signal pin with its edge, place in the order, layer and
+       centre, south from west to east, then west from south to north
+
+Each timing model is written in a session with only its own corner loaded,
+since a fast model written beside the slow corner took the slow
+clock-to-output and would hide hold misses at the chip. The models come
+from a copy of the mode's SDC without ``set_driving_cell``, because the tool
+counts an input's driving cell into every arc from it, the clock ports'
+too. Inputs therefore have sharp edges in the models, and the chip times
+its own drivers.
+
+The resolved SDCs keep the port budgets against a register of the block
+(``-reference_pin``), chosen nearest the mean clock arrival at both SS and
+FF. A tool that reads the netlist and parasitics times the block with them
+as sign-off did. The timing model has no such register, so against it a
+budget counts from the clock's edge at the block's pin plus the mean
+arrival in the Clocks table below.
+
+Timing figures that rest on the macros' single typical view are estimates.
 
 
 Clocks
@@ -21,44 +95,80 @@ Clocks
 
    * - Clock
      - Frequency
-     - Notes
+     - Pin
    * - ``core_clk``
      - 1.125 GHz (889 ps)
-     - west edge, mid-height, on M4 or M6. Drives every data port.
+     - west edge, mid-height, M4. Drives every data port.
    * - ``fabric_clk``
      - 500 MHz (2.0 ns)
-     - west edge. Drives the AHB-Lite slave only.
+     - west edge, beside ``core_clk``, M6. Drives the AHB-Lite slave
+       only.
 
 The two clocks are asynchronous, and no phase relation is needed. The block
 crosses between them itself. In scan shift both run at 100 MHz.
 
-Port budgets count from the mean arrival of ``core_clk`` at the block's port
-registers, and the timing model carries the block's insertion delay. The
-chip tree must deliver ``core_clk`` to the block and to its neighbours (the
-hull-shader queue and the primitive engine) so that their registers and ours
-meet the budgets below together.
+Insertion delay from each clock pin to the block's registers, in ps. The
+mean and the port skew are sign-off's, over the registers that a port
+reaches (1,460 on ``core_clk`` and 65 on ``fabric_clk``). Minimum and
+maximum are the timing model's clock tree paths, which leave out the
+block's derates, and the block's own figures over every register and macro
+clock pin, with the 5% derates.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 16 16 16 16
 
-Resets
-======
+   * - Clock
+     - Corner
+     - Mean at port registers
+     - Port skew (limit)
+     - Model min / max
+     - Block min / max
+     - Run
+   * - ``core_clk``
+     - SS
+     - 345.5
+     - 23.6 (44.5)
+     - 249.1 / 377.7
+     - 236.6 / 396.6
+     - first sign-off run, first views run
+   * - ``core_clk``
+     - TT
+     - 258.6
+     - 19.0 (44.5)
+     - 185.0 / 296.5
+     - 175.7 / 311.4
+     - first sign-off run, first views run
+   * - ``core_clk``
+     - FF
+     - 210.0
+     - 16.7 (44.5)
+     - 148.6 / 249.4
+     - 141.1 / 261.9
+     - first sign-off run, first views run
+   * - ``fabric_clk``
+     - SS
+     - 71.7
+     - 3.4 (100)
+     - 54.0 / 63.9
+     - 51.3 / 67.1
+     - first sign-off run, first views run
+   * - ``fabric_clk``
+     - FF
+     - 42.6
+     - 2.3 (100)
+     - 33.8 / 40.2
+     - 32.1 / 42.2
+     - first sign-off run, first views run
 
-Both resets are active low and asynchronous at the pins. Each is
-synchronized inside in its own domain. A reset must stay low across at least
-one rising edge of its own clock to be seen.
+The worst clock-pin slew at TT is 37.4 ps (first sign-off run).
 
-* The resets may be asserted and released in any order, alone or together.
-  Either one clears both halves of the AHB bridge.
-* A core reset alone empties the rings and queues and returns every register
-  to its reset value. The primitive engine must restart with it, because the
-  next vertex after a core reset goes to slot 0 and the release pointer
-  returns to 0. A release other than 0 before any new index has arrived is
-  dropped and counted.
-* A fabric reset alone leaves the core registers and the data ports
-  untouched, and aborts only the AHB access in flight.
-* While the core domain is in reset, AHB accesses get ERROR. Software can
-  poll the ID register until it answers OKAY.
-* The number of cycles from each reset pin to the ports is listed under
-  Latencies in the interface specification.
+Port budgets count from the mean arrival of the named clock at the block's
+port registers. The chip tree must deliver ``core_clk`` to the block and to
+its neighbours (the hull-shader queue and the primitive engine) so that
+their registers and ours meet the budgets below together. A neighbour's
+port registers are best clocked at about the time of ours, which is the
+mean above after the edge at the block's pin.
 
 
 Port budgets
@@ -66,138 +176,407 @@ Port budgets
 
 Budgets are the largest delay outside the block, against the named clock.
 The smallest is 0 ps on every port, so the block takes no hold credit from
-its neighbours. The SDC drives each input with a BUFx4 and loads each output
-with 5 fF.
+its neighbours. The block's constraints drive each input with a BUFx4 and
+load each output with 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 12 24
+   :widths: 22 38 12 14 14
 
    * - Interface
      - Ports
      - Clock
-     - Input and output delay
+     - ``func``
+     - ``shift``
    * - patch intake
      - ``patch_valid``, ``patch_ready``, ``patch_data``
      - core
      - 355 ps
+     - 4.0 ns
    * - tag stream
      - ``patch_tag_valid``, ``patch_tag_ready``, ``patch_tag_data``
      - core
      - 355 ps
+     - 4.0 ns
    * - index stream
      - ``index_valid``, ``index_ready``, ``index_count``, ``index_data``
      - core
      - 355 ps
+     - 4.0 ns
    * - vertex read request
      - ``vreq_valid``, ``vreq_slot``, ``vreq_ready``
      - core
      - 400 ps
+     - 4.0 ns
    * - release pointer
      - ``vrel_valid``, ``vrel_ptr``
      - core
      - 400 ps
+     - 4.0 ns
    * - vertex read data
      - ``vrd_valid``, ``vrd_data``
      - core
      - 400 ps
+     - 4.0 ns
    * - AHB-Lite slave
      - ``ahb_*``
      - fabric
      - 1.0 ns
-   * - scan (``shift``)
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - shift clocks
      - 4.0 ns
+   * - scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - core
+     - held at 0
+     - 4.0 ns
+   * - scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - fabric
+     - held at 0
+     - 4.0 ns
+
+In ``shift`` both clocks have a 10 ns period. The resets are asynchronous
+in both modes. Each is bounded to one core period from its pin to the first
+synchronizer stage and has no hold check.
 
 Every output comes from a register except ``scan_out``, which is a chain
 tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
 data returns 4 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
+Sign-off found the port paths within their budgets in ``func`` (first
+sign-off run). The worst output setup slack is 128.4 ps at SS
+(``patch_ready``) and the worst output hold slack 29.3 ps at FF
+(``vrd_data[503]``). The worst hold slack of the whole block at SS, 18.4
+ps, is on an input (``patch_data[50]``). In ``shift``, hold misses by 69.5 ps at SS on four
+``scan_in`` paths to the first flop of a chain, which the flow does not yet
+repair. Until it does, the chip must hold each ``scan_in`` 70 ps longer
+than its budget says.
 
-Pins
-====
 
-The south edge carries every wide interface on M5 and M7, in the primitive
-engine's pin order: patch intake, tag stream, index stream, then the read
-interface with ``vrd_data`` interleaved by bit on both sides of the request
-and release pins. The exact order is in the Laholm-TESS design plan, section
-Pin plan. The west edge carries AHB-Lite, the clocks, the resets and scan on
-M4 and M6. The north and east edges abut other cluster blocks and carry no
-pins. The block routes signals on M2 to M7, and the chip may route over it
-only on layers the LEF leaves free.
+Timing models against the block
+===============================
+
+Each model was read back on its own with the abstract, as the chip reads
+them, with propagated clocks and the same 5% derates on delays that the
+block uses. Every arc was then compared with the block's own timing of the
+same path on its netlist and parasitics, at the same corner. Setup and hold
+are the requirement at the pin against the clock's edge at its pin, and
+clock-to-output is the arrival at the pin with 5 fF. The table gives the
+range of model minus block over every timed port (in ``func``, 235 inputs
+and 789 outputs),
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 14 18 18 10
+
+   * - Mode
+     - Corner
+     - Input setup
+     - Input hold
+     - Clock-to-output, late
+     - Clock-to-output, early
+     - Run
+   * - ``func``
+     - SS
+     - -31.8 to -5.9
+     - -24.1 to -5.9
+     - +0.7 to +27.4
+     - +10.5 to +39.0
+     - first views run
+   * - ``func``
+     - TT
+     - -23.0 to -4.2
+     - -18.3 to -4.3
+     - +0.5 to +18.3
+     - +7.3 to +27.6
+     - first views run
+   * - ``func``
+     - FF
+     - -18.6 to -3.4
+     - -15.0 to -3.4
+     - +0.3 to +13.3
+     - +5.8 to +20.8
+     - first views run
+   * - ``shift``
+     - SS
+     - -31.8 to -5.9
+     - -24.1 to -5.9
+     - up to +26.6
+     - up to +39.0
+     - first views run
+   * - ``shift``
+     - FF
+     - -18.6 to -3.4
+     - -15.2 to -3.4
+     - up to +12.1
+     - up to +20.8
+     - first views run
+
+A few arcs in ``func``, block and model, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 14 14 16
+
+   * - Arc
+     - Corner
+     - Block
+     - Model
+     - Model minus block
+     - Run
+   * - ``vreq_slot[10]`` setup
+     - SS
+     - 53.3
+     - 22.5
+     - -30.7
+     - first views run
+   * - ``vreq_slot[10]`` setup
+     - FF
+     - 13.3
+     - -5.3
+     - -18.6
+     - first views run
+   * - ``vrd_data[140]`` clock-to-output, late
+     - SS
+     - 474.5
+     - 476.5
+     - +2.0
+     - first views run
+   * - ``vrd_data[140]`` clock-to-output, early
+     - FF
+     - 251.4
+     - 259.0
+     - +7.6
+     - first views run
+   * - ``core_clk`` insertion, min
+     - SS
+     - 236.6
+     - 249.1
+     - +12.5
+     - first views run
+   * - ``core_clk`` insertion, max
+     - SS
+     - 396.6
+     - 377.7
+     - -18.9
+     - first views run
+
+The models are optimistic on every setup and hold check and on every early
+clock-to-output. The writer leaves the block's derates out of the models,
+and the chip's derates stretch the model's delay arcs but not its setup and
+hold checks. Each output also has one clock-to-output arc, which the chip
+then reads early and late by its derates alone. Where a chip timing closes
+on the models, it must keep at least these margins at the block's pins:
+32 ps of setup and 24 ps of hold at the inputs, and 39 ps of hold at the
+outputs (SS, first views run). The setup and hold arcs are single values at a
+sharp input edge, so a slow edge from a chip driver is not seen inside the
+block. Timing the block's interface flat, with ``laholm_tess.v`` and its
+parasitics, removes both differences.
 
 
 Power
 =====
 
-``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh. The chip
-grid joins those straps. The block draws about 92 mW (52 mW in its 22 macros
-and about 40 mW of logic, an estimate until the power run of the signed-off
-design), about 131 mA per rail at 0.7 V.
+Power at TT on the bench's sustained workload (``test=workload``, 8.5 us
+with both clocks at speed), in mW:
 
-The static drop limit is 2% of the supply per rail. The drops of the chip
-grid and of the block add, so we design the block grid for 1.2% from its M9
-pins and leave 0.8% (5.6 mV at 0.7 V) for the chip grid down to those pins.
-Sign-off holds the block alone to 2%. If the chip grid needs more than 0.8%,
-the block's measured drop in its sign-off report sets what remains.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Group
+     - One instance
+     - 12 instances
+     - Run
+   * - register files (22 macros)
+     - 55.3
+     - 664
+     - first sign-off run
+   * - clock tree
+     - 12.2
+     - 146
+     - first sign-off run
+   * - registers
+     - 16.2
+     - 195
+     - first sign-off run
+   * - combinational logic
+     - 15.6
+     - 187
+     - first sign-off run
+   * - total
+     - 99.3
+     - 1,192
+     - first sign-off run
+   * - leakage, within the total
+     - 2.9
+     - 35
+     - first sign-off run
+
+That is 142 mA per rail for one instance at 0.7 V, and 1.70 A for 12. The
+register-file figures rest on the power that the requirements give each
+macro (2.5 mW for a 128x64 and 1.0 mW for a 32x46), so they and the total
+are estimates. Leakage at SS is about seven times that at TT. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+
+Static drop
+===========
+
+``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh (11
+``VDD`` and 12 ``VSS`` straps, 1.6 um wide, 21.6 um apart). The chip grid
+joins those straps. The static drop limit is 2% of the supply per rail, and
+the drops of the chip grid and of the block add. The block's own figure is
+sign-off's, with ideal supplies at its M9 pins and the TT workload power
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 34 18 20
+
+   * - Rail
+     - Block drop
+     - Worst point
+     - Left for the chip grid
+     - Run
+   * - ``VDD``
+     - 2.19% (15.3 mV)
+     - (114.1, 68.9) um, top of the bank row's centre channels
+     - none, 0.19% over
+     - first sign-off run
+   * - ``VSS``
+     - 1.94% (13.6 mV)
+     - (58.8, 120.4) um
+     - 0.06% (0.45 mV)
+     - first sign-off run
+
+The block's grid alone breaks the limit on ``VDD`` in this run, so the chip
+grid has no share left on either rail until the block's grid gains strap
+metal. These are estimates, because the register files' power is.
+
+
+Pins
+====
+
+The south edge carries every wide interface (958 pins) on M5 and M7, in the
+primitive engine's pin order: patch intake, tag stream, index stream, then
+the read interface with ``vrd_data`` interleaved by bit on both sides of the
+request and release pins. The west edge carries AHB-Lite, the clocks, the
+resets and scan (107 pins) on M4 and M6. The layers alternate from pin to
+pin along each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 20 40
+
+   * - Edge
+     - Pins
+     - Layers
+     - Pitch
+     - Run
+   * - south
+     - 958
+     - M5, M7
+     - 0.254 um (on the track of each pin's layer)
+     - first views run
+   * - west
+     - 107
+     - M4, M6
+     - 0.576 um
+     - first views run
+
+The exact order is in the Laholm-TESS design plan, section Pin plan, and
+every pin's place and centre is in ``laholm_tess_pins.tsv``. ``make
+handoff`` checks that table against the intended order and against the
+abstract, pin by pin (order, edge, layer and centre), and fails on any
+difference. It also feeds the check a copy of the table with two south pins
+swapped and fails unless the check rejects it.
+
+
+Abutment and keep-outs
+======================
+
+The north and east edges abut other cluster blocks and carry no pins. The
+abstract obstructs the whole outline on M1 to M7, where the block routes its
+signals, and the block's own M8 straps (6 for each rail, 1.6 um wide,
+running east to west). M9 carries only the supply pins.
+
+The chip may run only power over the block, on M8 between the block's M8
+straps and on M9. A chip strap on M9 must land on the block's strap of the
+same rail or stay clear of the other rail's. No chip signal may cross the
+block on any layer.
+
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized inside in its own domain. A reset must stay low across at least
+one rising edge of its own clock to be seen. They may be asserted and
+released in any order, alone or together.
+
+The effect of each reset on the ports, the rings and the registers is in
+the interface specification, sections Resets and Where requests meet (AHB
+and resets), and the cycle counts from each pin are under Latencies. The
+primitive engine must restart its slot and release state with every core
+reset, because the next vertex after a core reset goes to slot 0.
+
+
+Registers and read protocol
+===========================
+
+The AHB-Lite slave, its transfers and the register map (ID, MODE, CLAMP,
+WATERMARK, STATUS, OCCUPANCY and the counters) are in the interface
+specification, section AHB-Lite slave. Only word accesses are served, and
+an access takes up to ``t_ahb`` fabric cycles (section Latencies).
+
+The read protocol is in the sections Read port, Release and Where requests
+meet. The read latency is 4 core cycles without a bank conflict. A request
+whose lanes meet on one bank is served in passes, one a cycle, and its
+lanes return over as many cycles. A slot may be released only after its
+read data has returned on ``vrd_valid``, because acceptance of the request
+is not enough when a conflict holds it.
 
 
 Scan
 ====
 
-There are 8 chains of SDFH flops. Chains 0 to 6 run on ``core_clk`` and chain
-7 on ``fabric_clk``, and no chain crosses a domain. ``scan_en`` is the shift
-enable and the test enable of every clock gate, and it must be low in
+The design is full scan with SDFH flops in 8 chains. ``scan_en`` is the
+shift enable and the test enable of every clock gate, and it must be low in
 functional use. Shift runs at 100 MHz.
-
-
-Hand-off views
-==============
-
-``make handoff`` writes every view into ``build/flow/handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 16 18 18 48
 
-   * - File
-     - Contents
-   * - ``laholm_tess.gds``
-     - routed layout of the block. The kit has no layout for the
-       fakeregfile macros, so each is an empty cell of the LEF's name, to be
-       treated the same way in the chip merge.
-   * - ``laholm_tess.lef``
-     - abstract with outline, pins on their layers and obstructions
-   * - ``laholm_tess_ss.lib``, ``laholm_tess_ff.lib``
-     - timing models at SS and FF, each written in a session with only its
-       own corner loaded. Inputs have sharp edges in the models, so the chip
-       adds its own drivers.
-   * - ``laholm_tess.v``
-     - final Verilog netlist, fillers and taps left out
-   * - ``laholm_tess.spef``
-     - parasitics of the routed block
-   * - ``laholm_tess_func.sdc``, ``laholm_tess_shift.sdc``
-     - the block's constraints for ``func`` and ``shift``. They call the
-       sign-off tool's SDC procedures for the port budgets.
-   * - ``laholm_tess_func_resolved.sdc``
-     - the ``func`` constraints as the timer holds them after the clock
-       tree, with every value resolved, for tools without those procedures
-   * - RTL
-     - the SystemVerilog sources, with the project's behavioural macro
-       models for chip simulation only
-   * - pin order
-     - the south and west pin order in the design plan
+   * - Chain
+     - Clock
+     - Flops
+     - Run
+   * - 0 to 5
+     - ``core_clk``
+     - 1,378 each
+     - first sign-off run, scan shift on the final database
+   * - 6
+     - ``core_clk``
+     - 1,379
+     - first sign-off run, scan shift on the final database
+   * - 7
+     - ``fabric_clk``
+     - 89
+     - first sign-off run, scan shift on the final database
 
-Timing figures that rest on the macros' single typical view are estimates.
+No chain crosses a clock domain, so no lock-up latch is needed. The chains
+hold 9,736 flops, and a full load takes 1,379 shift cycles, 13.8 us at
+100 MHz. ``shift`` timing at SS has 497 ps of setup slack and misses hold
+by 69.5 ps on the ``scan_in`` paths (see Port budgets).
 
 
 What the chip and its users must do
 ===================================
 
 * Release a slot only after its read data has returned on ``vrd_valid``.
-  Acceptance of the read request is not enough.
 * Read only slots whose index has arrived on the index stream and that have
   not been released.
 * Take every cycle of ``vrd_valid``, since the read data has no ready.
@@ -206,5 +585,30 @@ What the chip and its users must do
 * Keep ``scan_en`` low in functional use.
 * Restart the primitive engine's slot and release state with every core
   reset.
-* Feed the block's M9 supply straps within the chip's share of the IR
+* Time each interface with the margins under Timing models against the
+  block, or flat with the block's netlist and parasitics.
+* Route only power over the block, and feed its M9 straps within the drop
   budget above.
+
+
+What was run on the views
+=========================
+
+In the first views run, each model was read back with the abstract in a
+wrapper netlist, linked and timed, and every arc was compared with the
+block as above. The resolved SDCs were checked to source nothing, and the
+pin table was checked against the order and the abstract.
+
+The resolved ``func`` SDC was also read alone, without the sign-off
+procedures, on the final netlist and parasitics at SS. It gave the setup
+of sign-off's run exactly (-52.45 ps, 3,034.9 ps in all) and a worst hold
+of 15.8 ps against sign-off's 18.4 ps. The hold difference was not traced.
+The resolved SDC's reference register is picked for SS and FF together,
+where sign-off picks one for each corner alone, and that moves input hold
+by a few ps.
+
+Not yet run on the views: a chip-level read of the physical netlist against
+the GDS (layout versus schematic), a chip-level place and route with the
+abstract, a timing run with the resolved SDCs in another tool, and a merge
+of the GDS with real register-file layouts. The shift-mode models were
+compared at SS and FF only, and no TT model of ``shift`` is written.

@@ -49,7 +49,7 @@ $(VIEWS_DIR)/%.lib: $(call stamp,flow/macro_views.py)
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(HASH_DIR)/rtl_files.list $(call stamp,$(RTL_FILES) flow/config.mk constraints/laholm_tess_func.sdc) $(VIEWS)
+$(BUILD_DIR)/synth.v: $(HASH_DIR)/rtl_files.list $(call stamp,$(RTL_FILES) flow/config.mk flow/synth_arrays.tcl constraints/laholm_tess_func.sdc) $(VIEWS)
 	rm -rf $(ORFS_DIR)
 	mkdir -p $(BUILD_DIR)/reports
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_DIR)) \

@@ -22,5 +22,11 @@ export ASAP7_USE_VT = LVT
 
 # The stock full-adder map and the early ABC pass in 'synth' both gave slower
 # arithmetic on ASAP7 at this size, so the adders go to ABC's speed script.
+# State machines keep the RTL's encoding (-nofsm). Recoded ones, such as the
+# AHB slave's notice state, made the netlist's registers differ from the RTL's.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
+
+# Register arrays are mapped to flip-flops before 'synth' so that they keep
+# their RTL names (see the hook).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_arrays.tcl

@@ -38,6 +38,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after synthesis"
 
+# CONSTANT REGISTERS
+# Synthesis replaces these register bits with constants. The RTL's copies start
+# unknown, so what they feed is compared over the random runs.
+[[retimed]]
+registers = [
+  "dp_rcp_detail[26]", "dp_rcp_detail[27]", "dp_rcp_detail[28]", "dp_rcp_detail[29]",
+  "dp_rcp_density[26]", "dp_rcp_density[27]", "dp_rcp_density[28]", "dp_rcp_density[29]",
+  "u_segmented_scan.intake_rcp_detail[26]", "u_segmented_scan.intake_rcp_detail[27]", "u_segmented_scan.intake_rcp_detail[28]", "u_segmented_scan.intake_rcp_detail[29]",
+  "u_segmented_scan.intake_rcp_density[26]", "u_segmented_scan.intake_rcp_density[27]", "u_segmented_scan.intake_rcp_density[28]", "u_segmented_scan.intake_rcp_density[29]",
+  "u_segmented_scan.count_rcp_detail[26]", "u_segmented_scan.count_rcp_detail[27]", "u_segmented_scan.count_rcp_detail[28]", "u_segmented_scan.count_rcp_detail[29]",
+  "u_segmented_scan.count_rcp_density[26]", "u_segmented_scan.count_rcp_density[27]", "u_segmented_scan.count_rcp_density[28]", "u_segmented_scan.count_rcp_density[29]",
+  "u_segmented_scan.entry_rcp_detail[0][26]", "u_segmented_scan.entry_rcp_detail[0][27]", "u_segmented_scan.entry_rcp_detail[0][28]", "u_segmented_scan.entry_rcp_detail[0][29]",
+  "u_segmented_scan.entry_rcp_detail[1][26]", "u_segmented_scan.entry_rcp_detail[1][27]", "u_segmented_scan.entry_rcp_detail[1][28]", "u_segmented_scan.entry_rcp_detail[1][29]",
+  "u_segmented_scan.entry_rcp_detail[2][26]", "u_segmented_scan.entry_rcp_detail[2][27]", "u_segmented_scan.entry_rcp_detail[2][28]", "u_segmented_scan.entry_rcp_detail[2][29]",
+  "u_segmented_scan.entry_rcp_detail[3][26]", "u_segmented_scan.entry_rcp_detail[3][27]", "u_segmented_scan.entry_rcp_detail[3][28]", "u_segmented_scan.entry_rcp_detail[3][29]",
+  "u_segmented_scan.entry_rcp_density[0][26]", "u_segmented_scan.entry_rcp_density[0][27]", "u_segmented_scan.entry_rcp_density[0][28]", "u_segmented_scan.entry_rcp_density[0][29]",
+  "u_segmented_scan.entry_rcp_density[1][26]", "u_segmented_scan.entry_rcp_density[1][27]", "u_segmented_scan.entry_rcp_density[1][28]", "u_segmented_scan.entry_rcp_density[1][29]",
+  "u_segmented_scan.entry_rcp_density[2][26]", "u_segmented_scan.entry_rcp_density[2][27]", "u_segmented_scan.entry_rcp_density[2][28]", "u_segmented_scan.entry_rcp_density[2][29]",
+  "u_segmented_scan.entry_rcp_density[3][26]", "u_segmented_scan.entry_rcp_density[3][27]", "u_segmented_scan.entry_rcp_density[3][28]", "u_segmented_scan.entry_rcp_density[3][29]",
+  "u_segmented_scan.segment_rcp_detail[0][26]", "u_segmented_scan.segment_rcp_detail[0][27]", "u_segmented_scan.segment_rcp_detail[0][28]", "u_segmented_scan.segment_rcp_detail[0][29]",
+  "u_segmented_scan.segment_rcp_detail[1][26]", "u_segmented_scan.segment_rcp_detail[1][27]", "u_segmented_scan.segment_rcp_detail[1][28]", "u_segmented_scan.segment_rcp_detail[1][29]",
+  "u_segmented_scan.segment_rcp_detail[2][26]", "u_segmented_scan.segment_rcp_detail[2][27]", "u_segmented_scan.segment_rcp_detail[2][28]", "u_segmented_scan.segment_rcp_detail[2][29]",
+  "u_segmented_scan.segment_rcp_detail[3][26]", "u_segmented_scan.segment_rcp_detail[3][27]", "u_segmented_scan.segment_rcp_detail[3][28]", "u_segmented_scan.segment_rcp_detail[3][29]",
+  "u_segmented_scan.segment_rcp_density[0][26]", "u_segmented_scan.segment_rcp_density[0][27]", "u_segmented_scan.segment_rcp_density[0][28]", "u_segmented_scan.segment_rcp_density[0][29]",
+  "u_segmented_scan.segment_rcp_density[1][26]", "u_segmented_scan.segment_rcp_density[1][27]", "u_segmented_scan.segment_rcp_density[1][28]", "u_segmented_scan.segment_rcp_density[1][29]",
+  "u_segmented_scan.segment_rcp_density[2][26]", "u_segmented_scan.segment_rcp_density[2][27]", "u_segmented_scan.segment_rcp_density[2][28]", "u_segmented_scan.segment_rcp_density[2][29]",
+  "u_segmented_scan.segment_rcp_density[3][26]", "u_segmented_scan.segment_rcp_density[3][27]", "u_segmented_scan.segment_rcp_density[3][28]", "u_segmented_scan.segment_rcp_density[3][29]",
+]
+reason = "every entry of the reciprocal ROM has ones in bits 26 to 29 (exponents 121 to 127), so the pipeline bits that carry them are constant"
+
+[[retimed]]
+registers = ["u_segmented_scan.place_in_head[0]"]
+reason = "lane 0 always lies in the head segment (batch_bound[0][0] is never set), so its flag is constant"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

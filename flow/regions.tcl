@@ -43,6 +43,12 @@ proc fanin_cone {net} {
     return [dict keys $cone]
 }
 
+# Instances without repeats, in name order. A handle spells the instance's
+# address, so a sort on the handles themselves differs from session to session.
+proc unique_by_name {insts} {
+    return [lmap item [lsort -unique -index 0 [lmap inst $insts { list [$inst getName] $inst }]] { lindex $item 1 }]
+}
+
 proc fence {name box insts} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -108,7 +114,7 @@ for {set bit 0} {$bit < 64} {incr bit} {
         if {$flop eq "" || ![[$flop getMaster] isSequential]} { error "regions: vrd_data bit $bit lane $lane has no output register" }
         lappend cells {*}$chain {*}[fanin_cone [[$flop findITerm D] getNet]]
     }
-    foreach inst [lsort -unique $cells] { dict lappend owner $inst $bit }
+    foreach inst [unique_by_name $cells] { dict lappend owner $inst $bit }
     dict set columns $bit [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 set members {}
@@ -191,7 +197,7 @@ foreach bank $index_banks {
         }
     }
 }
-set write_cells [lsort -unique $write_cells]
+set write_cells [unique_by_name $write_cells]
 set west [tcl::mathfunc::min {*}[lmap bank $index_banks { [$bank getBBox] xMin }]]
 set east [tcl::mathfunc::max {*}[lmap bank $index_banks { [$bank getBBox] xMax }]]
 set south [tcl::mathfunc::min {*}[lmap bank $index_banks { [$bank getBBox] yMin }]]

@@ -54,6 +54,12 @@ proc read_built_constraints {sdc} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports {scan_in[*]}]
     set_propagated_clock [all_clocks]
+
+    # The functional SDC gives the scan inputs no delay, so their paths to the
+    # first flop of each chain would get no hold repair. They get the shift
+    # mode's minimum input delay, at each chain's own clock.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay {*}[at_mean_arrival fabric_clk] -min 0 [get_ports {scan_in[7]}]
 }
 
 # Share of SLVT cells among the standard cells, taps left out.

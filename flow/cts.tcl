@@ -223,6 +223,64 @@ $root swapMaster [[ord::get_db] findMaster $master]
 estimate_parasitics -placement
 puts "cts: macros tapped on [lindex $best 1] ([[lindex $best 0] getName]) with $master, subtree $subtree ps"
 
+# GATED BRANCHES AT THE PORTS
+# The tree builder balances a gated branch against the free tree only
+# coarsely, and one build put the index ring's output registers, behind
+# their clock gate, 35 ps ahead of the mean. A gate whose port registers all
+# lead the mean, the first by more than 20 ps, gets a buffer between it and
+# its branch, up to three, each measured again.
+proc gated_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential]} {
+                    lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+                } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend next $out }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+proc port_offsets {gate port_pins mean} {
+    set offsets {}
+    foreach pin [gated_sinks [[$gate findITerm GCLK] getNet]] {
+        if {![dict exists $port_pins $pin]} continue
+        set times [clock_arrival_ps $pin core_clk]
+        if {[dict size $times]} { lappend offsets [expr {[dict get $times ss] - $mean}] }
+    }
+    return $offsets
+}
+
+set port_pins {}
+foreach pin [port_registers [functional_port_names]] { dict set port_pins $pin 1 }
+set flops [flop_means]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    for {set added 0} {$added < 3} {incr added} {
+        set offsets [port_offsets $gate $port_pins [dict get $flops ss]]
+        if {![llength $offsets]} break
+        lassign [stats $offsets] early middle late
+        puts [format "cts: %s port registers %d, %.1f to %.1f ps from the mean" [$gate getName] [llength $offsets] $early $late]
+        if {$early >= -20.0 || $late > 0.0} break
+        lassign [[$gate findITerm GCLK] getAvgXY] found x y
+        insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name [$gate getName]_delay_$added
+        estimate_parasitics -placement
+        set flops [flop_means]
+    }
+}
+
 # DETAILED PLACEMENT OF THE TREE
 detailed_placement
 estimate_parasitics -placement

@@ -47,6 +47,12 @@ check_constraints
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
+# PORT BUFFERS
+# Each signal port meets one buffer at its pin, so that a neighbour sees one
+# known load or driver and the port's timing does not move with the logic
+# behind it. The scan controls are free here, so buffer_ports takes them too.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

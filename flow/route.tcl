@@ -25,13 +25,18 @@ global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_re
 # edge whose usage had wrapped below zero (GRT-0228, usage 65535), and
 # routing the whole design again after the repair lost 47 ps of setup.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
+# Slew and capacitance keep a margin under the Liberty limits, because the
+# extracted wires of the long crossbar and fan-out nets read well above their
+# global-route estimates. Repair runs again in each round, because timing
+# repair leaves the nets that it buffers or sizes down unchecked.
 proc repair_round {congestion} {
     estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -repair_tns 100 -setup_margin 5
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 0.0} {
         free_slvt

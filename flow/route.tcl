@@ -55,6 +55,18 @@ repair_round $congestion
 # routes read up to 80 ps worse, so a second round repairs on those routes.
 repair_round $congestion
 
+# The incremental route after a round can still detour a net that the round
+# left near zero: one build read -230 ps after the second round on a
+# write-crossbar register that placement estimates put at +209 ps. So up to
+# two more rounds follow while setup misses.
+for {set round 3} {$round <= 4} {incr round} {
+    estimate_parasitics -global_routing
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    if {$setup >= 0.0} break
+    puts [format "route: setup %.1f ps after round %d, repairing again" $setup [expr {$round - 1}]]
+    repair_round $congestion
+}
+
 # CROSSBAR BAND
 # Overflowing global-route cells between the port band (10 um) and the
 # south edge of the bank row.

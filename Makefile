@@ -113,7 +113,7 @@ $(BUILD_DIR)/route.odb: $(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(STAGE
 $(BUILD_DIR)/route.spef: $(call stamp,$(BUILD_DIR)/route.odb flow/extract.tcl)
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract.log
 
-$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl $(STAGE_DEPS))
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/eco_nets.tcl $(STAGE_DEPS))
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/final.odb: $(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS))

@@ -1,42 +1,130 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco_nets.tcl]
 load_design $build_dir/route.odb
 read_built_constraints constraints/laholm_tess_func.sdc
 set_parasitic_models
+set_dont_use $::env(DONT_USE_CELLS)
+bar_slvt
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED DATABASE
-# Extracted in a session of their own (flow/extract.tcl). Extraction here
-# dropped the router's patches from the database that this stage writes,
-# and the GDS then broke M2 enclosure and corner spacing (16,831 V1.M2.EN.2
-# markers).
+# The SPEF comes from flow/extract.tcl, in a session of its own, because
+# extraction drops the router's patches from any database written after it.
+# The placement estimate is made first and the SPEF read over it, so that
+# untouched nets keep their extracted parasitics and the nets that the
+# repair changes are estimated again as it goes. The incremental route is
+# opened first because the resizer's edits reach the router's callbacks.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/route.spef
 }
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set unwired_before [llength [unwired_nets]]
+set setup_route [worst_slack ss max]
+set hold_route [worst_slack ff min]
+set slew_route [slew_misses]
+puts [format "eco: routed database, setup %.1f ps, hold %.1f ps, %d slew misses" $setup_route $hold_route $slew_route]
 
-# NO EDIT IN THIS VERSION
-# Every edit tried on the routed database damaged it. Rebuffering stopped on
-# nets whose global routes reached one pin (RSZ-0074). Sizing without an
-# open incremental route crashed in the router's callback (signal 11 in
-# addDirtyNet), and the detailed route after a sizing round started over on
-# every net with 1.4 million violations in its first pass. LVT-to-SLVT swaps
-# with an incremental route open met setup, but sign-off then found 220 to
-# 343 signal nets open in the routed database, none of them on a swapped
-# cell. So the stage only times the routed database on its extracted
-# parasitics and lists the endpoints that an ECO must mend.
+# STATE BEFORE THE EDITS
+set cells [cell_states]
+set pins [net_pins]
+
+# SLEW AND CAPACITANCE
+# Extraction reads the long BUFx2 nets far slower than the estimates that
+# the repair works with, so the margins are wide.
+repair_design -slew_margin 20 -cap_margin 20
+
+# SETUP
+free_slvt
+repair_timing -setup -setup_margin 15 -repair_tns 100
+bar_slvt
+
+# HOLD
+repair_timing -hold -hold_margin 10 -setup_margin 0
+
+# LEGALIZATION
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set locked {}
+dict for {name state} $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[inst_state $inst] ne $state} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# CHANGED CELLS AND NETS
+# A net on a resized, swapped or moved cell, or with other pins, loses its
+# wire here. The incremental route also destroys the wire of every net that
+# an edit touched, even one that the resizer undid later, so the detailed
+# route below is needed after any edit, a Vt swap included.
+set changed_cells [changed_cells $cells]
+set changed_nets [changed_nets $pins $changed_cells]
+set unwired_by_edits [llength [unwired_nets]]
+foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set destroyed [llength [unwired_nets]]
+puts "eco: [llength $changed_cells] cells changed, [llength $changed_nets] nets changed, $unwired_by_edits unwired before their wires were destroyed"
+
+# ROUTING
+# The incremental route ends with some overflow (GRT-0115), which the
+# detailed route clears. The database is kept after it because the detailed
+# route takes half an hour and can stop on a pin without access.
+global_route -end_incremental -allow_congestion
+set rerouted [llength [unwired_nets]]
+puts "eco: $rerouted nets to route, [expr {$rerouted - $destroyed}] of them unwired by the incremental route"
+write_db $build_dir/eco_global.odb
+set violations [eco_detailed_route $build_dir/reports/eco_drc.rpt]
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supply_pins
 
 # REPORT
 set report $build_dir/reports/eco.txt
 set handle [open $report w]
 lassign [slvt_share] slvt total
-puts $handle [format "setup_wns_ss_ps %.1f" $setup]
+puts $handle [format "setup_wns_ss_ps %.1f" [worst_slack ss max]]
 puts $handle [format "setup_tns_ss_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
-puts $handle [format "hold_wns_ff_ps %.1f" $hold]
+puts $handle [format "hold_wns_ff_ps %.1f" [worst_slack ff min]]
 puts $handle [format "slvt_cells %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+puts $handle "slew_misses [slew_misses]"
+puts $handle "cells_changed [llength $changed_cells]"
+puts $handle "nets_changed [llength $changed_nets]"
+puts $handle "nets_unwired_before_edits $unwired_before"
+puts $handle "nets_unwired_by_edits $unwired_by_edits"
+puts $handle "nets_rerouted $rerouted"
+puts $handle "router_violations $violations"
+puts $handle [format "route_setup_wns_ss_ps %.1f" $setup_route]
+puts $handle [format "route_hold_wns_ff_ps %.1f" $hold_route]
+puts $handle "route_slew_misses $slew_route"
 close $handle
-report_checks -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end >> $report
-report_checks -path_delay min -scenes ff -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -format end >> $report
-puts [exec head -4 $report]
+report_checks -path_delay max -scenes ss -group_path_count 25 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes ff -group_path_count 25 -endpoint_path_count 1 -format end >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+puts [exec head -11 $report]
+
+# VERDICT
+# A database with router markers or an unrouted net never reaches the
+# final stage.
+set problems {}
+if {$violations > 0} { lappend problems "$violations violations after detailed route" }
+foreach net [unwired_nets] { lappend problems "[$net getName] has no wire" }
+if {[llength $problems]} { write_db $build_dir/eco_rejected.odb }
+fail_on eco $problems
 
 write_db $build_dir/eco.odb

@@ -34,6 +34,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 # extracted wires of the long crossbar and fan-out nets read well above their
 # global-route estimates. Repair runs again in each round, because timing
 # repair leaves the nets that it buffers or sizes down unchecked.
+#
+# Hold is repaired in the ECO stage on the extracted parasitics, not here.
+# With global-route parasitics every hold buffer reroutes its nets at once
+# (updateDirtyRoutes), so 297 buffers for 2,143 endpoints at -31.8 ps, most
+# of them behind the lane clock gates, took one round about 50 minutes.
 proc repair_round {congestion} {
     estimate_parasitics -global_routing
     repair_design -slew_margin 20 -cap_margin 20
@@ -43,7 +48,6 @@ proc repair_round {congestion} {
         repair_timing -setup -repair_tns 100 -setup_margin 5
         bar_slvt
     }
-    repair_timing -hold -hold_margin 10 -setup_margin 0
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion

@@ -211,11 +211,15 @@ final database, scaled to 1,000 pixels and 64 colours with ImageMagick's
 Surviving mutants
 =================
 
-``signoff run --only mutants`` on the RTL with the R18 fix caught 29 of 30
-mutants over all modules and 18 of 20 in control logic. The bench's
+``signoff run --only mutants`` on the RTL of 1fe418e with the patch intake
+checks of c959a4d caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic (sign-off's bars are 26 of 30 and 14 of 20). The bench's
 ``bridge_resets`` run was extended earlier to kill two survivors (a second
 core reset while the first one's echo still falls, and fabric resets that
-cut a data phase). Three survive:
+cut a data phase). Mutant 90 (the intake's read enable ignores the skid
+room) is now caught by the ``tags`` run, which counts the transfers taken
+while the intake is stalled against the depth that doc/interface.rst states
+under "Patch intake". Two survive:
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +231,6 @@ cut a data phase). Three survive:
      - bank 11's select of read-data bit 63 stuck at 0
      - bit 63 is the sign of v, which is never 1 in a vertex the block can
        write; reads of slots that are not live are unspecified
-   * - 90
-     - the intake's read enable ignores the skid room
-     - data is never wrong; only the patch count at which ``patch_ready``
-       falls during a stall moves by one, and the specification gives no
-       buffering depth
    * - 103
      - the scan writes window sums of an empty tail entry in idle cycles
      - every such sum is masked by the entry's valid bit and rewritten

@@ -555,6 +555,18 @@ each bank joining its M4 supply pins, M7 straps, and an M8 and M9 mesh whose
 M9 straps are the block's supply pins. Signals route on M2 to M7, and M8 and
 M9 carry power only.
 
+Most of the current is drawn in one row: 16 banks of 2.5 mW in 190 um, with
+their read-data registers and input drivers in the 7 um channels between
+them. Two parts of the grid are sized for that row:
+
+* M8 carries no signals, so its straps stand at the M6 pitch (5.4 um, 1.6 um
+  wide). A bank's current then runs at most 2.7 um along M7 before it
+  reaches M8.
+* The core M5 straps keep 1 um clear of each bank, so some channels had a
+  strap pair on one side only, and the registers on the far side drew their
+  current through 5 um of M1 and M2 rail. Each bank therefore gets a VSS and
+  VDD strap pair on M5 just inside the rows beside its pin edge.
+
 The static drop must stay within 2% of the supply on each rail. Sign-off
 measures it at the typical corner (0.7 V), so the limit is 14 mV. The load
 is 52 mW of macros and about 40 mW of logic, about 92 mW or 131 mA per rail.

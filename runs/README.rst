@@ -204,6 +204,37 @@ resizer's design area, cells and macros, in um2.
      - 15,857 (10,034 cells, 5,822 macros)
      - 2026-12-20-first-full-signoff.rst
 
+   * - clean run, placement
+     - 930860b
+     - placement
+     - -10.1
+     - -43.2
+     - not run
+     -
+     - not run
+     - 15,462
+     - 2026-12-21-route-hold-repair.rst
+   * - same, clock tree (placement parasitics)
+     - 930860b
+     - clock tree
+     - +2.2
+     - 0
+     - +5.8
+     -
+     - not run
+     - 15,987
+     - 2026-12-21-route-hold-repair.rst
+   * - same, route stage, hold repaired at global route
+     - 930860b
+     - global route (stopped after about 50 minutes of hold repair)
+     - +5.2 (round 1)
+     -
+     - -31.8 before the round's repair
+     - 0 / 0
+     - not run
+     -
+     - 2026-12-21-route-hold-repair.rst
+
 The routed picture (final.png) is ``make image-final`` of the clean run's
 final database, scaled to 1,000 pixels and 64 colours with ImageMagick's
 ``convert``. place.png is ``make image`` of an earlier placed database.

@@ -1,0 +1,106 @@
+===========================================
+Second full run from a clean checkout
+===========================================
+
+``make signoff THREADS=10`` ran in a fresh clone at 1d5bb13 with an empty
+build folder. It carries every change since the first full run: the read
+port's reset in the output register, synthesis without FSM recoding, the
+sort by name in the regions script, the redrawn power grid, port buffers,
+the scan-input hold constraints, slew and capacitance margins at global
+route, the balanced gated branch at the index ring's outputs, and the ECO
+stage that repairs on the extracted parasitics.
+
+Flow figures (flow's own timing, SS for setup and FF for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, ps
+     - hold, ps
+     - other
+   * - synthesis
+     -
+     -
+     - 64,302 cells, 14,200 um2
+   * - placement
+     - -10.1 / -43.2
+     -
+     - design area 15,462 um2
+   * - clock tree (placement parasitics)
+     - +2.2 / 0
+     - +5.8
+     - 70,698 cells; 1,527 port registers within 24.4 ps of the mean;
+       macro lead 44.1 ps at SS, 29.2 ps at FF
+   * - global route after two repair rounds
+     - +5.1 / 0
+     - -31.8 (left to the ECO stage)
+     - 0 overflowing GCells; 1,409 slew buffers in the first round
+   * - detailed route
+     -
+     -
+     - 0 router violations
+   * - extracted (route stage's SPEF)
+     - -47.4
+     - -37.1
+     - 2 slew misses
+
+The route stage repaired setup at global route in two rounds and left hold
+to the ECO stage (runs/2026-12-21-route-hold-repair.rst). The extracted
+parasitics read 52.5 ps worse than global route on setup, as in the first
+run, so the gap that the correlation record found stands.
+
+ECO stage
+=========
+
+The stage read the route stage's SPEF over the placement estimate, with an
+incremental global route open, and repaired in three steps:
+
+::
+
+  eco: routed database, setup -47.4 ps, hold -37.1 ps, 2 slew misses
+  [INFO RSZ-0034] Found 130 slew violations.
+  [INFO RSZ-0038] Inserted 178 buffers in 128 nets.
+  [INFO RSZ-0094] Found 164 endpoints with setup violations.
+      final |       0 |      25 |        2 |      0 |     3 |    +0.0% |   17.985 | ...
+  [INFO RSZ-0046] Found 2331 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -37.118 | -25786.896 | u_vertex_ring.u_bank_9.u_macro/wdata_in[10]
+      final |       0 |      53 |            0 |    +3.0% |  -1.373 |  -1.373 | g_lane[3].u_param_lane.u_scale_u.partial_carry[20]$_DFF_P_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  eco: 6889 cells changed, 11671 nets changed, 6861 unwired before their wires were destroyed
+  eco: 11693 nets to route, 22 of them unwired by the incremental route
+
+The hold repair's own count (53) covers its last pass only. The database
+after the repair holds 9,848 cells named ``hold*`` against 3,167 in the
+route stage's, so the stage added 6,681 hold buffers. Setup closed on the
+estimate with 24 LVT-to-SLVT swaps and two buffers. Hold stopped 11.4 ps
+short of its 10 ps margin.
+
+The counts settle the question of the open nets that the first run's
+sign-off found after an ECO. The edits themselves left 6,861 of the 11,671
+changed nets without a wire before the stage destroyed the rest, and the
+incremental route then unwired 22 more nets that no edit had changed.
+Every net that an edit or the incremental route touches must therefore be
+routed again, and the stage fails if any net is left without a wire.
+
+Routing the changed nets is the slow part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - repairs and legalization
+     - 5 minutes
+   * - incremental global route of the changed nets (one thread, ends with
+       congestion, GRT-0115)
+     - 47 minutes
+   * - detailed route, first attempt
+     - stopped after about 18 minutes on a pin without access point
+       (DRT-1231, ``u_registers.u_read_counter.upper[23]/SI``)
+   * - detailed route, second attempt (that net's wire destroyed)
+     - stopped after about 14 minutes on two scan-enable pins
+       (``u_read_port.vrd_data[279]/SE``, ``u_write_xbar.bank_write_data[751]/SE``)
+
+A full global route of the edited database in place of the incremental one,
+tried on a copy, had not finished after 15 minutes and was stopped.

@@ -20,75 +20,80 @@ wiring on M2 to M7.
 
 ## Status
 
-**Not signed off.** RTL freeze: ad7db71. The outline is fixed with it (core
-245.214 x 122.580 um, die 247.374 x 124.740 um), and a later RTL change
-needs a reason from a report, a review or a failing test. One `make signoff`
-from a clean checkout built the design from synthesis to a routed GDS with
-no router violations and ran the whole `signoff` command in both modes at
-SS, TT and FF. The verdict is SIGNOFF OPEN, 24 checks passed: timing,
-slew, IR drop, the netlist-to-RTL comparison and the run record are open,
-each with its figure in `signoff/pending` and below. Every own check passed
-in that run.
+**Not signed off.** RTL freeze: ad7db71; the read port's reset change of
+1fe418e came after it, with the first run's worst setup path as its reason.
+The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
-The figures come from that run: a fresh clone with an empty build folder,
-started at 41dd365, which built synthesis through detailed route. Its ECO
-stage was changed twice during the run (runs/2026-12-20-first-full-signoff.rst),
-so the run continued from the ECO stage at 449d7e2, with flow/floorplan.tcl
-of 04a4e41 (the same outline, now written as fixed figures).
+Two full runs from a clean checkout stand behind the figures:
+
+* The first full run (41dd365, ECO stage of 449d7e2) built the design to a
+  routed GDS and ran the whole `signoff` command in both modes at SS, TT
+  and FF: SIGNOFF OPEN, 24 checks passed, with timing, slew, IR drop, the
+  netlist-to-RTL comparison and the run record open. Its sign-off figures
+  are the latest that the command has given for a whole run
+  (runs/2026-12-20-first-full-signoff.rst).
+* The second full run (1d5bb13, `make signoff THREADS=10`) carries every
+  fix made since (runs/2026-12-21-second-full-run.rst). It ends its route
+  stage with 0 router violations and setup +5.1 ps at global route, and
+  reads setup -47.4 ps and hold -37.1 ps at FF on the extracted
+  parasitics. Its ECO stage repairs them on the extracted parasitics and
+  routes the 11,693 changed nets; the state of that stage and of the
+  sign-off run is in the record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | signoff bench `test=workload`, clean run |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`), goal passes | same |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | same |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (survivors in runs/README.rst) | same |
-| line and branch coverage | 90% | passes (3 of 3 items) | same |
-| cells | about 50,000 | 63,462 synthesized at LANES = 6, 71,041 routed | same |
-| setup at SS, `func`, extracted | no negative slack | -52.5 ps on 152 endpoints (TNS -3.035 ns), `vrd_data` output registers and bank read addresses; TT +160 ps, FF +236 ps | same |
-| hold, every mode and corner | no negative slack | `func` passes (+1.5 ps at FF); `shift` -69.5 ps at SS on 4 `scan_in` paths to the first flop of a chain | same |
-| port registers within 30 ps of the mean arrival | all | all 1,527, worst 23.5 ps (own check, SS and FF) | same |
-| macro clock lead | about 50 ps at SS | 42.4 ps at SS, 34.2 ps at FF (own check) | same |
-| slew, capacitance, fanout | Liberty and SDC limits | 782 pins over 320 ps at SS (worst 729 ps), one output at 24.7 fF of 23.04 fF, and 128 ports with no port buffer | same |
-| SLVT share | at most 25% | 3 of 71,041 cells (own check) | same |
-| static IR drop | at most 2% per rail | VDD 2.19% (15.3 mV), VSS 1.94% (13.6 mV), with 99.3 mW on the workload (55.3 mW of it in the macros) | same |
-| routing, DRC, LVS | clean | router 0 violations; sign-off routing, DRC (no marker beyond a stock block's), LVS, grid and placement pass | same |
-| crossings, structure, equivalence | pass | pass | same |
-| netlist against RTL | pass | open: 479 of 10,133 registers and 64 of 3,132 macro inputs differ by name after FSM re-encoding; final netlist equal to the synthesized one | same |
-| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 or 1,379 flops on `core_clk`, 1 of 89 on `fabric_clk`, 2,886 cycles with no X | same |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | same |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | first full run, 41dd365 |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists | first full run, 41dd365 |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | first full run, 41dd365 |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | RTL of c959a4d |
+| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | RTL of 1fe418e |
+| cells | about 50,000 (estimate) | 64,302 synthesized at LANES = 6, 70,698 after the clock tree | second full run, 1d5bb13 |
+| setup at SS, `func` | no negative slack | +5.1 ps at global route; -47.4 ps extracted before the ECO stage | second full run, 1d5bb13 |
+| hold, every mode and corner | no negative slack | -31.8 ps at FF at global route, -37.1 ps extracted, both before the ECO stage's hold repair | second full run, 1d5bb13 |
+| port registers within 30 ps of the mean arrival | all | all 1,527, worst 24.4 ps after the clock tree (own check, SS and FF) | second full run, 1d5bb13 |
+| macro clock lead | about 50 ps at SS | 44.1 ps at SS, 29.2 ps at FF after the clock tree | second full run, 1d5bb13 |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 slew misses on the extracted route-stage database, before the ECO stage | second full run, 1d5bb13 |
+| SLVT share | at most 25% | 3 of 70,698 cells after the clock tree | second full run, 1d5bb13 |
+| static IR drop | at most 2% per rail | VDD 1.09%, VSS 0.97%: the new grid drawn on the first run's routed database, timed by sign-off's power and ir checks | first run's database, grid of 7fad71c |
+| routing, DRC, LVS | clean | route stage 0 router violations (second full run); sign-off routing, DRC, LVS, grid and placement pass (first full run) | as stated |
+| crossings, structure, equivalence | pass | pass | first full run, 41dd365 |
+| netlist against RTL | pass | every register and macro input matched by name, 0 differences in the random runs, on a placed database | synthesis of c847097 |
+| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 or 1,379 flops on `core_clk`, 1 of 89 on `fabric_clk`, 2,886 cycles with no X | first full run, 41dd365 |
+| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | first full run, 41dd365 |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.0% at floorplan | frozen at ad7db71 |
 
 Closed:
 
-* The RTL of every unit at full size (LANES = 6) and its freeze at ad7db71.
-  The last changes before it came from reports and reviews: the AHB slave's
-  reset flags (review R18), forms that Icarus elaborates, and the
-  read-request and write-crossbar retimings (review R22).
-* The patch queue's pin access (review R21): every macro stands on the M4
-  pin grid, and detailed route ends with 0 violations.
-* A routed GDS, hand-off views (`make handoff`) and the full sign-off run in
-  both modes, from one clean checkout.
-* Coverage, mutants, the four-state run and the flow to global placement in
-  CI.
+* The RTL of every unit at full size (LANES = 6), frozen at ad7db71, and
+  the read port's reset moved into the output register (1fe418e).
+* The patch intake's depth at the port: doc/interface.rst states when
+  `patch_ready` falls, and the bench checks it, which catches mutant 90.
+* Synthesis keeps the RTL's register names (no FSM recoding, register
+  arrays mapped to words first), so the netlist-to-RTL check matches every
+  register and macro input.
+* Repeatability: placement and the clock tree gave the same figures in two
+  clean runs at 8 and 10 threads, and the route stage's global route the
+  same at 5 and 10 threads (regions sorted by name, not by handle).
+* Port buffers on every signal port, hold constraints on the scan inputs,
+  and the gated branch of the index ring's output registers balanced.
+* The power grid redrawn for the bank row (runs/2026-12-21-power-grid.rst).
+* Hand-off views and the pin check (`make handoff`), built in the first
+  full run's flow.
+* CI (`bash .ci/run`) passes at 930860b in 16 minutes with an empty home.
 
 Open (each stands in `signoff/pending`):
 
-* Setup at SS: the ECO stage makes no edit yet, because every edit method
-  tried damaged the routed database (runs/2026-12-20-first-full-signoff.rst).
-* Hold in `shift` on the `scan_in` paths: the flow repairs hold only in
-  `func`, where `scan_in` has no input delay.
-* Slew: global-route repair sized some buffer trees on estimates (a BUFx2
-  driving ten loads over about 30 um), and extraction reads them at up to
-  729 ps. The flow also inserts no port buffers (128 ports).
-* Static IR drop on VDD: 2.19% at the top of the bank row's centre
-  channels, so the grid there needs more strap metal.
-* Netlist against RTL: synthesis re-encodes state machines (the AHB slave's
-  notice state became three one-hot bits), so 479 registers' next states do
-  not match the RTL's by name. Synthesis without FSM extraction is next.
+* Setup and hold on the extracted parasitics. The ECO stage repairs them
+  and routes the changed nets, but hold repair on the extracted parasitics
+  took 6,681 buffers for 2,331 endpoints. The worst sit behind the lane
+  clock gates: one lane-3 leaf reads 77 ps later at global route than on
+  the placement estimate that the clock-tree stage repaired against
+  (runs/2026-12-21-route-hold-repair.rst). Routing that many changed nets
+  takes the ECO stage over an hour.
+* Slew, capacitance and IR drop are not yet measured by sign-off on a
+  database with the new grid, margins and port buffers.
 * The run record (`runs/signoff.csv`) waits for a run worth recording.
-* The locked limits give `cells = 100000`, twice the planned 50,000 of the
-  requirements (pending row `lock-cells`).
-* The global placer does not repeat exactly at a fixed thread count here.
+* Release 1.0 waits for a signed-off run.
 
 ## Building and testing
 
@@ -103,7 +108,7 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the four-state run, the flow to placement and global route,
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
-                      # every own check and the whole sign-off run (about 2.5 hours on 8 threads)
+                      # every own check and the whole sign-off run (over 4 hours on 10 threads)
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
 make cts route eco final   # clock tree, global and detailed route, ECO stage, final database and GDS
 make handoff          # GDS, LEF abstract, timing models at SS and FF, netlist, SPEF, SDC

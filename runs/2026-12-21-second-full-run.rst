@@ -95,12 +95,14 @@ Routing the changed nets is the slow part:
    * - incremental global route of the changed nets (one thread, ends with
        congestion, GRT-0115)
      - 47 minutes
-   * - detailed route, first attempt
-     - stopped after about 18 minutes on a pin without access point
-       (DRT-1231, ``u_registers.u_read_counter.upper[23]/SI``)
+   * - detailed route, first attempt (started 06:31)
+     - stopped in its third iteration (4,641 violations after the second)
+       on a pin without access point (DRT-1231,
+       ``u_registers.u_read_counter.upper[23]/SI``) before 06:49
    * - detailed route, second attempt (that net's wire destroyed)
-     - stopped after about 14 minutes on two scan-enable pins
-       (``u_read_port.vrd_data[279]/SE``, ``u_write_xbar.bank_write_data[751]/SE``)
+     - stopped after its second iteration (36,978, then 8,906 violations)
+       on two scan-enable pins (``u_read_port.vrd_data[279]/SE``,
+       ``u_write_xbar.bank_write_data[751]/SE``) before 07:17
 
 A full global route of the edited database in place of the incremental one,
 tried on a copy, had not finished after 15 minutes and was stopped.

@@ -106,3 +106,44 @@ Routing the changed nets is the slow part:
 
 A full global route of the edited database in place of the incremental one,
 tried on a copy, had not finished after 15 minutes and was stopped.
+
+Why the lane trees read late
+============================
+
+The lane-3 clock nets that global route reads slowest span the whole
+height of the die. Counting each lane's cells by band on the clock-tree
+database (south band below y = 32 um, bank row from 32 to 66 um, datapath
+above) shows why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - ``u_scale_u`` south / bank row / north
+     - ``u_scale_v`` north
+   * - 0, 2, 5
+     - 0 / 0 / 199
+     - 197
+   * - 1
+     - 0 / 4 / 195
+     - 197
+   * - 3
+     - 184 / 14 / 1
+     - 197
+   * - 4
+     - 5 / 73 / 121
+     - 197
+
+The global placer pushed lane 3's u multiplier through the bank row's
+channels into the crossbar band, and half of lane 4's into the channels.
+The column fences there are inclusive, so they hold the crossbar cells in
+the band but keep no other cell out. The lane's gated tree then runs from
+its clock gate in the bank row to leaves at y = 8 to 28 um and back north
+over the banks (``clknet_2_3__leaf`` spans 113 um by 39 um in its global
+route, ``clknet_2_0__leaf`` lies at y = 8.6 to 27.9 um). This is the
+largest single cause of the hold misses on routed parasitics, and it costs
+the lane's data paths the same detour.
+
+Next: fence every lane north of the bank row, as the plan's floorplan
+places them, and keep the crossbar band to the crossbar and the port
+registers, then build again from placement.

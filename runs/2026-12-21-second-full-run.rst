@@ -140,9 +140,10 @@ The column fences there are inclusive, so they hold the crossbar cells in
 the band but keep no other cell out. The lane's gated tree then runs from
 its clock gate in the bank row to leaves at y = 8 to 28 um and back north
 over the banks (``clknet_2_3__leaf`` spans 113 um by 39 um in its global
-route, ``clknet_2_0__leaf`` lies at y = 8.6 to 27.9 um). This is the
-largest single cause of the hold misses on routed parasitics, and it costs
-the lane's data paths the same detour.
+route, ``clknet_2_0__leaf`` lies at y = 8.6 to 27.9 um). The worst hold
+endpoint at global route, lane 3's ``partial_zero``, is a leaf of this
+tree, and the lane's data paths take the same detour. How much of the
+2,331 extracted hold misses this explains was not counted.
 
 Next: fence every lane north of the bank row, as the plan's floorplan
 places them, and keep the crossbar band to the crossbar and the port

@@ -88,8 +88,11 @@ Open (each stands in `signoff/pending`):
   took 6,681 buffers for 2,331 endpoints. The worst sit behind the lane
   clock gates: one lane-3 leaf reads 77 ps later at global route than on
   the placement estimate that the clock-tree stage repaired against
-  (runs/2026-12-21-route-hold-repair.rst). Routing that many changed nets
-  takes the ECO stage over an hour.
+  (runs/2026-12-21-route-hold-repair.rst). That lane's u multiplier was
+  placed south of the bank row, in the crossbar band, so its gated tree
+  crosses the banks twice (runs/2026-12-21-second-full-run.rst). Routing
+  that many changed nets takes the ECO stage over an hour. The next step is
+  a fence that keeps the lanes north of the bank row.
 * Slew, capacitance and IR drop are not yet measured by sign-off on a
   database with the new grid, margins and port buffers.
 * The run record (`runs/signoff.csv`) waits for a run worth recording.

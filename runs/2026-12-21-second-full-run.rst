@@ -104,6 +104,20 @@ Routing the changed nets is the slow part:
        on two scan-enable pins (``u_read_port.vrd_data[279]/SE``,
        ``u_write_xbar.bank_write_data[751]/SE``) before 07:17
 
+The third and last attempt (the two scan-enable nets' wires destroyed)
+did not converge. Its violation counts by iteration, as the log gives
+them at 07:45:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 41093.
+  ... 13025, 12048, 10090, 9736, 9660, 9635, 9595
+
+With 6,681 hold buffers legalized among locked cells, the router cannot
+clear the crowded rows, and the run cannot reach sign-off. The second full
+run therefore ends without a final database, and the latest sign-off
+figures remain those of the first full run.
+
 A full global route of the edited database in place of the incremental one,
 tried on a copy, had not finished after 15 minutes and was stopped.
 

@@ -235,6 +235,57 @@ resizer's design area, cells and macros, in um2.
      -
      - 2026-12-21-route-hold-repair.rst
 
+   * - second full run, placement
+     - 1d5bb13
+     - placement
+     - -10.1
+     - -43.2
+     - not run
+     -
+     - not run
+     - 15,462
+     - 2026-12-21-second-full-run.rst
+   * - same, clock tree (placement parasitics)
+     - 1d5bb13
+     - clock tree
+     - +2.2
+     - 0
+     - +5.8
+     -
+     - not run
+     - 15,987
+     - 2026-12-21-second-full-run.rst
+   * - same, route stage (global route; detailed route)
+     - 1d5bb13
+     - detailed route
+     - +5.1
+     - 0
+     - -31.8 (hold left to the ECO stage)
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-21-second-full-run.rst
+   * - same, extracted; ECO stage
+     - 1d5bb13
+     - ECO detailed route (not converging, 9,595 violations after 8 iterations)
+     - -47.4 before the ECO
+     -
+     - -37.1 before the ECO
+     -
+     - not run
+     -
+     - 2026-12-21-second-full-run.rst
+   * - lane fence trial, placement and clock tree
+     - 1d5bb13 with the fence
+     - clock tree
+     - +1.2 (placed -9.7)
+     - 0 (placed -23.2)
+     - +6.2
+     -
+     - not run
+     - 15,998
+     - 2026-12-21-lane-fence-trial.rst
+
 The routed picture (final.png) is ``make image-final`` of the clean run's
 final database, scaled to 1,000 pixels and 64 colours with ImageMagick's
 ``convert``. place.png is ``make image`` of an earlier placed database.

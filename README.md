@@ -36,9 +36,9 @@ Two full runs from a clean checkout stand behind the figures:
   fix made since (runs/2026-12-21-second-full-run.rst). It ends its route
   stage with 0 router violations and setup +5.1 ps at global route, and
   reads setup -47.4 ps and hold -37.1 ps at FF on the extracted
-  parasitics. Its ECO stage repairs them on the extracted parasitics and
-  routes the 11,693 changed nets; the state of that stage and of the
-  sign-off run is in the record.
+  parasitics. Its ECO stage repaired them on the extracted parasitics, but
+  its detailed route of the 11,693 changed nets was not converging, so the
+  run has not reached sign-off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -90,9 +90,14 @@ Open (each stands in `signoff/pending`):
   the placement estimate that the clock-tree stage repaired against
   (runs/2026-12-21-route-hold-repair.rst). That lane's u multiplier was
   placed south of the bank row, in the crossbar band, so its gated tree
-  crosses the banks twice (runs/2026-12-21-second-full-run.rst). Routing
-  that many changed nets takes the ECO stage over an hour. The next step is
-  a fence that keeps the lanes north of the bank row.
+  crosses the banks twice (runs/2026-12-21-second-full-run.rst). The
+  incremental route of the 11,693 changed nets took 47 minutes, and the
+  detailed route was not converging (9,595 violations after 8 iterations of
+  its last attempt), so the second run has no final database yet. A fence
+  that keeps the lanes north of the bank row was tried to the clock tree
+  and lowered the register arrival spread at SS from 86.7 to 57.4 ps
+  (runs/2026-12-21-lane-fence-trial.rst). It is the next change, to be
+  judged at global route.
 * Slew, capacitance and IR drop are not yet measured by sign-off on a
   database with the new grid, margins and port buffers.
 * The run record (`runs/signoff.csv`) waits for a run worth recording.

@@ -45,10 +45,27 @@ With the 20 um strip, every lane register lies north of the bank row
      - 70,698
      - 70,177
 
-Not yet run: global route and its hold figures on this database (the
-timing session was still in global route when this record was written),
-the route stage, and CI with the fence. The fence is therefore not in the
-flow yet. The lines tried were:
+Global route then showed what the strip costs. The same timing session as
+in runs/2026-12-21-route-hold-repair.rst (clock-tree database, global
+route, no repair) read hold at FF -6.8 ps, against -60.5 ps without the
+fence, but setup at SS -523.6 ps. The route stage's own global route on
+the database needed 24 of its 30 extra congestion iterations and 21
+minutes, against 5 without the fence, and ended with no overflow but
+1,116,879 um of wire against 927,989 um:
+
+::
+
+  M2              632619        326879           51.67%             0 /  0 /  0
+  M3              851011        439297           51.62%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1116879 um
+  [INFO GRT-0303] Global routing runtime = 00:21:09
+
+Flat synthesis leaves the lanes' gates without lane names, so the fence
+holds only the 2,400 lane registers, and 20 um packs them too tightly for
+their logic around them. The route stage was stopped at its first repair.
+The fence is not in the flow. Keeping the lanes out of the bank row's
+channels, rather than packing them into a strip, is the next attempt. The
+lines tried were:
 
 ::
 

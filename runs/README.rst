@@ -285,6 +285,16 @@ resizer's design area, cells and macros, in um2.
      - not run
      - 15,998
      - 2026-12-21-lane-fence-trial.rst
+   * - same, global route without repair
+     - 1d5bb13 with the fence
+     - global route (stopped at the first repair)
+     - -523.6
+     -
+     - -6.8
+     - 0 / 0 after 24 extra iterations
+     - not run
+     -
+     - 2026-12-21-lane-fence-trial.rst
 
 The routed picture (final.png) is ``make image-final`` of the clean run's
 final database, scaled to 1,000 pixels and 64 colours with ImageMagick's

@@ -94,10 +94,12 @@ Open (each stands in `signoff/pending`):
   incremental route of the 11,693 changed nets took 47 minutes, and the
   detailed route was not converging (9,595 violations after 8 iterations of
   its last attempt), so the second run has no final database yet. A fence
-  that keeps the lanes north of the bank row was tried to the clock tree
-  and lowered the register arrival spread at SS from 86.7 to 57.4 ps
-  (runs/2026-12-21-lane-fence-trial.rst). It is the next change, to be
-  judged at global route.
+  that packs the lane registers into a 20 um strip north of the bank row
+  lowered the register arrival spread at SS from 86.7 to 57.4 ps and hold
+  at global route from -60.5 to -6.8 ps, but lengthened the wiring by 20%
+  and read setup -523.6 ps at global route, so it was not adopted
+  (runs/2026-12-21-lane-fence-trial.rst). Keeping the lanes out of the
+  bank row's channels is the next attempt.
 * Slew, capacitance and IR drop are not yet measured by sign-off on a
   database with the new grid, margins and port buffers.
 * The run record (`runs/signoff.csv`) waits for a run worth recording.

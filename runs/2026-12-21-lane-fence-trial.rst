@@ -61,8 +61,9 @@ minutes, against 5 without the fence, and ended with no overflow but
   [INFO GRT-0303] Global routing runtime = 00:21:09
 
 Flat synthesis leaves the lanes' gates without lane names, so the fence
-holds only the 2,400 lane registers, and 20 um packs them too tightly for
-their logic around them. The route stage was stopped at its first repair.
+holds only the 2,400 lane registers. The longer wiring suggests that the
+strip packs them too tightly for the logic around them; the congestion map
+and the paths were not read. The route stage was stopped at its first repair.
 The fence is not in the flow. Keeping the lanes out of the bank row's
 channels, rather than packing them into a strip, is the next attempt. The
 lines tried were:

@@ -13,7 +13,7 @@ chip carries 12 copies.
 
 ![Routed layout](runs/final.png)
 
-The picture shows the routed database of the clean run described below: the
+The picture shows the routed database of the first full run (below): the
 16 vertex banks in mirrored pairs above the crossbar band on the south edge,
 the index ring and the stacked patch queue in the north-west, and the signal
 wiring on M2 to M7.
@@ -37,8 +37,8 @@ Two full runs from a clean checkout stand behind the figures:
   stage with 0 router violations and setup +5.1 ps at global route, and
   reads setup -47.4 ps and hold -37.1 ps at FF on the extracted
   parasitics. Its ECO stage repaired them on the extracted parasitics, but
-  its detailed route of the 11,693 changed nets was not converging, so the
-  run has not reached sign-off.
+  its detailed route of the 11,693 changed nets did not converge, and the
+  run was stopped there without a final database or a sign-off run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Two full runs from a clean checkout stand behind the figures:
 | static IR drop | at most 2% per rail | VDD 1.09%, VSS 0.97%: the new grid drawn on the first run's routed database, timed by sign-off's power and ir checks | first run's database, grid of 7fad71c |
 | routing, DRC, LVS | clean | route stage 0 router violations (second full run); sign-off routing, DRC, LVS, grid and placement pass (first full run) | as stated |
 | crossings, structure, equivalence | pass | pass | first full run, 41dd365 |
-| netlist against RTL | pass | every register and macro input matched by name, 0 differences in the random runs, on a placed database | synthesis of c847097 |
+| netlist against RTL | pass | sign-off's rtl check on a placed database proved 10,196 of 10,272 registers and every macro input, with no difference in the random runs | synthesis of c847097 |
 | scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 or 1,379 flops on `core_clk`, 1 of 89 on `fabric_clk`, 2,886 cycles with no X | first full run, 41dd365 |
 | four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | first full run, 41dd365 |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.0% at floorplan | frozen at ad7db71 |
@@ -69,8 +69,8 @@ Closed:
 * The patch intake's depth at the port: doc/interface.rst states when
   `patch_ready` falls, and the bench checks it, which catches mutant 90.
 * Synthesis keeps the RTL's register names (no FSM recoding, register
-  arrays mapped to words first), so the netlist-to-RTL check matches every
-  register and macro input.
+  arrays mapped to words first), so the netlist-to-RTL check finds every
+  register and macro input by name.
 * Repeatability: placement and the clock tree gave the same figures in two
   clean runs at 8 and 10 threads, and the route stage's global route the
   same at 5 and 10 threads (regions sorted by name, not by handle).
@@ -79,7 +79,8 @@ Closed:
 * The power grid redrawn for the bank row (runs/2026-12-21-power-grid.rst).
 * Hand-off views and the pin check (`make handoff`), built in the first
   full run's flow.
-* CI (`bash .ci/run`) passes at 930860b in 16 minutes with an empty home.
+* CI (`bash .ci/run`) passes with an empty home: 5 of 5 steps at 930860b
+  (16 minutes) and at 9c53015.
 
 Open (each stands in `signoff/pending`):
 
@@ -92,8 +93,8 @@ Open (each stands in `signoff/pending`):
   placed south of the bank row, in the crossbar band, so its gated tree
   crosses the banks twice (runs/2026-12-21-second-full-run.rst). The
   incremental route of the 11,693 changed nets took 47 minutes, and the
-  detailed route was not converging (9,595 violations after 8 iterations of
-  its last attempt), so the second run has no final database yet. A fence
+  detailed route did not converge (9,595 violations after 8 iterations of
+  its last attempt), where the run was stopped. A fence
   that packs the lane registers into a 20 um strip north of the bank row
   lowered the register arrival spread at SS from 86.7 to 57.4 ps and hold
   at global route from -60.5 to -6.8 ps, but lengthened the wiring by 20%

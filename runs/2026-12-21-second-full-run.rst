@@ -113,10 +113,9 @@ them at 07:45:
   [INFO DRT-0199]   Number of violations = 41093.
   ... 13025, 12048, 10090, 9736, 9660, 9635, 9595
 
-Where the remaining violations lie was not read. The stage fails on any
-violation left after the route, so unless the count falls to zero the
-second full run ends without a final database, and the latest sign-off
-figures remain those of the first full run.
+Where the remaining violations lie was not read. The run was stopped in
+that attempt at 08:10, so it ends without a final database, and the
+latest sign-off figures remain those of the first full run.
 
 A full global route of the edited database in place of the incremental one,
 tried on a copy, had not finished after 15 minutes and was stopped.

@@ -76,3 +76,19 @@ lines tried were:
       if {[string match {g_lane*} [$inst getName]]} { lappend lane_cells $inst }
   }
   fence "lanes" [list [$core xMin] [expr {$bank_top + $halo}] [$core xMax] [expr {$bank_top + [um 21.0]}]] [unique_by_name $lane_cells]
+
+Soft blockages over the channels
+================================
+
+A second trial left the lanes free and put a soft placement blockage over
+each of the 8 channels between the banks of the bank row, removed again
+after global placement. Global placement did not finish:
+
+::
+
+  regions: 8 bank row channels blocked for global placement
+        680 |   1.4529 |  6.457709e+05 |   +0.00% |  7.34e+03 |  (index_write)
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The index ring's write-stage fence still overflowed (1.45) when the step
+failed. Why the blockages upset that region was not looked into.

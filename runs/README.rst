@@ -295,6 +295,16 @@ resizer's design area, cells and macros, in um2.
      - not run
      -
      - 2026-12-21-lane-fence-trial.rst
+   * - soft blockages over the bank row channels, no lane fence
+     - 1d5bb13 with the blockages
+     - global placement (GPL-0305, diverged)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-21-lane-fence-trial.rst
 
 The routed picture (final.png) is ``make image-final`` of the clean run's
 final database, scaled to 1,000 pixels and 64 colours with ImageMagick's

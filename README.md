@@ -99,8 +99,9 @@ Open (each stands in `signoff/pending`):
   lowered the register arrival spread at SS from 86.7 to 57.4 ps and hold
   at global route from -60.5 to -6.8 ps, but lengthened the wiring by 20%
   and read setup -523.6 ps at global route, so it was not adopted
-  (runs/2026-12-21-lane-fence-trial.rst). Keeping the lanes out of the
-  bank row's channels is the next attempt.
+  (runs/2026-12-21-lane-fence-trial.rst). Soft blockages over the bank
+  row's channels made global placement diverge (GPL-0305). Two ways of
+  keeping the lanes north have been tried and missed so far.
 * Slew, capacitance and IR drop are not yet measured by sign-off on a
   database with the new grid, margins and port buffers.
 * The run record (`runs/signoff.csv`) waits for a run worth recording.

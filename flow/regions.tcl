@@ -204,3 +204,53 @@ set south [tcl::mathfunc::min {*}[lmap bank $index_banks { [$bank getBBox] yMin 
 set box [list $west [expr {$south - [um 14.0]}] $east [expr {$south - $halo}]]
 fence "index_write" $box $write_cells
 puts [format "regions: %d index ring write-stage cells fenced below the index banks" [llength $write_cells]]
+
+# PARAMETER LANES
+# Global placement pushed whole multipliers through the bank row's channels
+# into the crossbar band, and each lane's gated clock tree then crossed the
+# banks twice. Every lane register and the logic that only its own lane reads
+# are fenced in one strip above the bank row, east of the index ring. The
+# strip's depth is set from the cells' area at the placement density.
+set lane_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\\[(\d+)\\\]} [$inst getName] -> lane] && [[$inst getMaster] isSequential]} {
+        dict lappend lane_registers $lane $inst
+    }
+}
+if {[dict size $lane_registers] < 6} { error "regions: [dict size $lane_registers] parameter lanes found" }
+
+set lane_owner {}
+dict for {lane registers} $lane_registers {
+    set cone {}
+    foreach register $registers {
+        foreach input [$register getITerms] {
+            if {![$input isInputSignal] || [$input isClocked] || [$input getNet] eq "NULL"} continue
+            if {[[$input getMTerm] getName] in {SE SI}} continue
+            lappend cone {*}[fanin_cone [$input getNet]]
+        }
+    }
+    foreach inst [unique_by_name $cone] { dict lappend lane_owner $inst $lane }
+}
+set lane_cells [concat {*}[dict values $lane_registers]]
+dict for {inst lanes} $lane_owner {
+    if {[llength $lanes] == 1} { lappend lane_cells $inst }
+}
+set lane_cells [unique_by_name $lane_cells]
+
+set lane_area 0
+foreach inst $lane_cells {
+    set master [$inst getMaster]
+    set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set bank_top [tcl::mathfunc::max {*}[lmap bank $banks { [$bank getBBox] yMax }]]
+set lane_west [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $bank_top ? [[$inst getBBox] xMax] : 0}
+}]] + $halo}]
+set lane_west [expr {($lane_west / $site + 1) * $site}]
+set lane_depth [expr {$lane_area / 0.60 / ([$core xMax] - $lane_west)}]
+set lane_south [expr {$bank_top + $halo}]
+set lane_north [expr {$lane_south + int(ceil($lane_depth / $row)) * $row}]
+fence "lanes" [list $lane_west $lane_south [$core xMax] $lane_north] $lane_cells
+puts [format "regions: %d parameter lane cells, %.0f um2, fenced in x %.1f to %.1f um, y %.1f to %.1f um" \
+    [llength $lane_cells] [expr {$lane_area / [um 1.0] / [um 1.0]}] [expr {double($lane_west) / [um 1.0]}] \
+    [expr {double([$core xMax]) / [um 1.0]}] [expr {double($lane_south) / [um 1.0]}] [expr {double($lane_north) / [um 1.0]}]]

@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macro_lead 50.0 ;# ps at SS, macro clock pins ahead of the flops
+set macro_lead 75.0 ;# ps at SS on placement parasitics, about 50 once routed
 set port_window 30.0 ;# ps, port registers around the mean arrival
 
 proc um {value} {
@@ -141,7 +141,11 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # TAP FOR THE MACROS
-# Candidate taps are the buffered nets of core_clk above any clock gate.
+# Candidate taps are the nets of core_clk above any clock gate, the port's
+# own net included. The lead is set on placement parasitics, and global
+# route reads the macro subtree's long wires slower than the register tree.
+# One build led by 60.8 ps at SS here and by 47.6 ps at global route (34.7
+# and 21.3 ps at FF), so the target here is 25 ps above the plan's 50 ps.
 set candidates {}
 set nets [list [$block findNet core_clk]]
 while {[llength $nets]} {
@@ -152,6 +156,7 @@ while {[llength $nets]} {
             set inst [$iterm getInst]
             if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
             if {[string match macro_clock* [$inst getName]]} continue
+            if {[$net getName] eq "core_clk"} { lappend candidates [list $net [$inst getName]/A] }
             set out [[$inst findITerm Y] getNet]
             if {$out eq "NULL"} continue
             lappend candidates [list $out [$inst getName]/Y]
@@ -300,7 +305,15 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -repair_tns 100 -setup_margin 5
     bar_slvt
 }
+# Global route reads the macro clock pins' hold up to 27 ps worse than this
+# estimate (bank 2 write data, +2.3 here and -24.8 there), because the
+# macro subtree's long wires slow down more than the register tree's leaves.
+# The macro clock pins get that much more hold uncertainty for this repair
+# only, so that their inputs are padded before routing.
+set macro_clock_pins [get_pins [macro_clock_pins]]
+set_clock_uncertainty -hold [expr {8.0 + 25.0}] $macro_clock_pins
 repair_timing -hold -hold_margin 10 -setup_margin 0
+unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -456,6 +456,14 @@ columns fenced above their pins, a 22 um band routed without overflow but
 with 30 ps less slack than a 26 um band, so the band is 26 um deep and the
 bank row starts at y = 36 um. The crossbar-band run record gives the runs.
 
+The parameter lanes are fenced during global placement in one strip above
+the bank row, east of the index ring and the patch queue. The fence holds
+every lane register and the logic that only its own lane reads (17,207
+cells and 2,501 um2 at 6 lanes), and its depth is that area at the 60%
+placement density, about 25 um. Without it the placer pushed one lane's
+multiplier through the bank row's channels into the crossbar band, and the
+lane's gated clock tree crossed the banks twice.
+
 The bank row is 8 x (2 x 8.36 + 7) = 189.8 um wide and 33.6 um plus halo
 deep. It sits east of the west corridor, centred under the read pin group as
 far as the outline allows. The index ring's four macros form two such pairs
@@ -588,6 +596,15 @@ macro clock pins (22 macros with ``rclk`` and ``wclk`` each) hang on an
 earlier tap of the trunk, so that they lead the flops by about 50 ps at SS.
 The lead gives stage ``n+3`` time and costs stage ``n+2`` the same amount,
 which both budgets above include.
+
+The lead is tuned on placement parasitics, where the macro subtree's long
+wires read faster than they route. On the lane-fenced build a lead of
+60.8 ps at SS (34.7 ps at FF) on placement parasitics was 47.6 ps (21.3 ps)
+at global route, so the clock-tree stage aims at 75 ps and takes the port's
+own net as a tap where it needs to. For the same reason its hold repair
+sees 25 ps of extra hold uncertainty at the macro clock pins, which pads the
+macro inputs before routing. That uncertainty is removed again after the
+repair, and no later stage or sign-off uses it.
 
 The same tap leads by only about 28 ps at FF. Hold at a macro input needs the
 launch to arrive 55 ps (50 ps hold with the 10% derate) plus 8 ps of

@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
-load_design $build_dir/route.odb
+# ROUNDS
+# Each round edits the database that the one before left and reads that
+# database's extraction. Round 1 starts from the route stage.
+set source_stage $::env(ECO_SOURCE)
+set eco_stage $::env(ECO_STAGE)
+load_design $build_dir/$source_stage.odb
 read_built_constraints constraints/laholm_tess_func.sdc
 set_parasitic_models
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,7 +26,7 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$source_stage.spef
 }
 set unwired_before [llength [unwired_nets]]
 set setup_route [worst_slack ss max]
@@ -44,7 +49,10 @@ repair_timing -setup -setup_margin 15 -repair_tns 100
 bar_slvt
 
 # HOLD
-repair_timing -hold -hold_margin 10 -setup_margin 0
+# Hold repair keeps 5 ps of setup. With no setup margin it took one build's
+# setup from +15.1 to +0.3 ps on the estimate, and extraction then read
+# -50.8 ps on a write-crossbar register after the changed nets were routed.
+repair_timing -hold -hold_margin 10 -setup_margin 5
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and
@@ -85,8 +93,8 @@ puts "eco: [llength $changed_cells] cells changed, [llength $changed_nets] nets 
 global_route -end_incremental -allow_congestion
 set rerouted [llength [unwired_nets]]
 puts "eco: $rerouted nets to route, [expr {$rerouted - $destroyed}] of them unwired by the incremental route"
-write_db $build_dir/eco_global.odb
-set violations [eco_detailed_route $build_dir/reports/eco_drc.rpt]
+write_db $build_dir/${eco_stage}_global.odb
+set violations [eco_detailed_route $build_dir/reports/${eco_stage}_drc.rpt]
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
@@ -95,7 +103,7 @@ check_placement -verbose
 check_supply_pins
 
 # REPORT
-set report $build_dir/reports/eco.txt
+set report $build_dir/reports/$eco_stage.txt
 set handle [open $report w]
 lassign [slvt_share] slvt total
 puts $handle [format "setup_wns_ss_ps %.1f" [worst_slack ss max]]
@@ -124,7 +132,7 @@ puts [exec head -11 $report]
 set problems {}
 if {$violations > 0} { lappend problems "$violations violations after detailed route" }
 foreach net [unwired_nets] { lappend problems "[$net getName] has no wire" }
-if {[llength $problems]} { write_db $build_dir/eco_rejected.odb }
+if {[llength $problems]} { write_db $build_dir/${eco_stage}_rejected.odb }
 fail_on eco $problems
 
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_stage.odb

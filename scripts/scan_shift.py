@@ -298,7 +298,8 @@ def trace_chain(chain, ports, instances, drivers, enable_nets):
             path.append(master)
             inversions += 1
             net = pins["A"][0]
-        elif master.startswith("AND2") and not flops and not path:
+        # One output gate, ahead of the last flop, behind the port buffer.
+        elif master.startswith("AND2") and not flops and not any(cell.startswith("AND2") for cell in path):
             data = [pins[input_pin][0] for input_pin in ("A", "B") if pins[input_pin][0] not in enable_nets]
             if len(data) != 1:
                 raise Failure(f"output gate {name} has no single scan_en input")

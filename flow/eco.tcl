@@ -44,8 +44,11 @@ set pins [net_pins]
 repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP
+# Each round has its own margin (ECO_SETUP_MARGIN, in ps). A changed net is
+# timed on its placement estimate here, and once routed and extracted the
+# repaired paths read 45 to 51 ps worse than the round had left them.
 free_slvt
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 bar_slvt
 
 # HOLD

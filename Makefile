@@ -110,19 +110,22 @@ $(BUILD_DIR)/cts.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/cts.tcl flow/cloc
 $(BUILD_DIR)/route.odb: $(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(STAGE_DEPS))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
 
-# Two ECO rounds, each on the extraction of the database before it. The
+# Three ECO rounds, each on the extraction of the database before it. The
 # first round's routed changes read 45 to 51 ps worse once extracted than
-# on its estimate, so the second round, with far fewer changes, repairs
-# setup with a 50 ps margin.
-$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef: $(BUILD_DIR)/%.spef: $(call stamp,$(BUILD_DIR)/%.odb flow/extract.tcl)
+# on its estimate, so the later rounds, with far fewer changes, repair setup
+# with a 50 ps margin. The second round left 5 endpoints at -7.4 ps.
+$(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef: $(BUILD_DIR)/%.spef: $(call stamp,$(BUILD_DIR)/%.odb flow/extract.tcl)
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log
 
 ECO_DEPS := flow/eco.tcl flow/eco_nets.tcl $(STAGE_DEPS)
 $(BUILD_DIR)/eco_1.odb: $(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(ECO_DEPS))
 	ECO_SOURCE=route ECO_STAGE=eco_1 ECO_SETUP_MARGIN=15 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_1.log
 
-$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_1.odb $(BUILD_DIR)/eco_1.spef $(ECO_DEPS))
-	ECO_SOURCE=eco_1 ECO_STAGE=eco ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+$(BUILD_DIR)/eco_2.odb: $(call stamp,$(BUILD_DIR)/eco_1.odb $(BUILD_DIR)/eco_1.spef $(ECO_DEPS))
+	ECO_SOURCE=eco_1 ECO_STAGE=eco_2 ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_2.log
+
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_DEPS))
+	ECO_SOURCE=eco_2 ECO_STAGE=eco ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 
 $(BUILD_DIR)/final.odb: $(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log

@@ -305,6 +305,116 @@ resizer's design area, cells and macros, in um2.
      -
      -
      - 2026-12-21-lane-fence-trial.rst
+   * - lane fence with the lanes' logic, trial, clock tree
+     - 1d5bb13 with the fence of 736f2aa
+     - clock tree
+     - +0.2 (placed -8.1)
+     - 0 (placed -45.2)
+     - +3.6
+     -
+     - not run
+     - 16,006
+     - 2026-12-21-lane-logic-and-macro-clock.rst
+   * - same, global route without repair
+     - 1d5bb13 with the fence of 736f2aa
+     - global route
+     - -113.1
+     - -6,905
+     - -10.1
+     - not read
+     - not run
+     -
+     - 2026-12-21-lane-logic-and-macro-clock.rst
+   * - macro lead target 75 ps, trial, global route without repair
+     - 32bbffe's clock-tree stage on the trial's placement
+     - global route
+     - -98.0
+     - -7,023
+     - -24.8
+     - not read
+     - not run
+     -
+     - 2026-12-21-lane-logic-and-macro-clock.rst
+   * - third full run, placement
+     - 736f2aa
+     - placement
+     - -8.1
+     - -45.2
+     - not run
+     -
+     - not run
+     - 15,521
+     - 2026-12-21-third-full-run.rst
+   * - same, clock tree (placement parasitics)
+     - 736f2aa
+     - clock tree
+     - +0.2
+     - 0
+     - +3.6
+     -
+     - not run
+     - 16,006
+     - 2026-12-21-third-full-run.rst
+   * - same, route stage (global route; detailed route)
+     - 736f2aa
+     - detailed route
+     - +5.0
+     - 0
+     - -26.0 (hold left to the ECO stage)
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-21-third-full-run.rst
+   * - same, final database after one ECO round, sign-off
+     - 736f2aa
+     - sign-off (SIGNOFF FAIL: stale ir and electrical rows; slack open)
+     - -50.8
+     - -565.8
+     - +4.5
+     - 0 / 0
+     - 0 (sign-off)
+     - 16,354 (sign-off's cells and macros)
+     - 2026-12-21-third-full-run.rst
+   * - fourth full run, clock tree (placement parasitics)
+     - 32bbffe
+     - clock tree
+     - -0.4
+     - -0.4
+     - +4.0
+     -
+     - not run
+     - 16,087
+     - 2026-12-21-eco-rounds.rst
+   * - same, route stage (global route; detailed route)
+     - 32bbffe
+     - detailed route
+     - +0.5
+     - 0
+     - -17.7 (hold left to the ECO stage)
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-21-eco-rounds.rst
+   * - same, two ECO rounds at 15 ps, final database
+     - 79eedb4 (ECO onward)
+     - final database
+     - -23.5
+     - -132.2
+     - +9.0
+     -
+     - 0 (router)
+     -
+     - 2026-12-21-eco-rounds.rst
+   * - same, second ECO round at 50 ps, final database
+     - c6faa66 (second round onward)
+     - final database
+     - -7.4
+     - -26.8
+     - +9.8
+     -
+     - 0 (router)
+     -
+     - 2026-12-21-eco-rounds.rst
 
 The routed picture (final.png) is ``make image-final`` of the clean run's
 final database, scaled to 1,000 pixels and 64 colours with ImageMagick's

@@ -1,0 +1,131 @@
+=====================================
+Fourth full run and the ECO rounds
+=====================================
+
+``make signoff THREADS=8`` ran in a fresh clone at 32bbffe with an empty
+build folder. That commit adds the routed-wire macro lead and the macro
+input padding (runs/2026-12-21-lane-logic-and-macro-clock.rst) to the
+third full run's flow. The run was stopped after its one-round ECO, and
+the same build folder was then taken on with the ECO rounds below, each at
+8 threads unless stated. Every stage before the ECO reads files that are
+the same at 32bbffe and at each later commit named here.
+
+Flow figures up to the ECO (flow's own timing, SS for setup and FF for
+hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, ps
+     - hold, ps
+     - other
+   * - clock tree (placement parasitics)
+     - -0.4 / -0.4
+     - +4.0
+     - 71,802 cells; 4,206 hold buffers for 1,954 endpoints; macro lead
+       60.8 ps at SS, 34.7 ps at FF; port registers within 20.2 ps
+   * - global route after the repair rounds
+     - +0.5 / 0
+     - -17.7
+     - 0 overflowing GCells; 997,807 um of wire at the first global route
+   * - detailed route
+     -
+     -
+     - 0 violations after 9 iterations, 42 minutes
+   * - extracted route-stage database
+     - -39.9
+     - -20.7
+     - 2 slew misses
+
+Against the third full run, the padded macro inputs left no macro pin
+among the worst hold endpoints at global route, and hold on the extracted
+route-stage database improved from -33.6 to -20.7 ps.
+
+ECO rounds
+==========
+
+Each round reads the extraction of the database before it, repairs slew,
+setup (SLVT allowed) and hold (10 ps margin, 5 ps of setup kept), and
+routes the changed nets among the kept wires. Every round's detailed route
+ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round (commit)
+     - start, extracted setup / hold, ps
+     - setup margin
+     - repairs
+     - nets routed
+     - end, estimate setup / hold, ps
+   * - 1 (79eedb4)
+     - -39.9 / -20.7
+     - 15 ps
+     - 279 slew buffers, 132 setup endpoints, 332 hold buffers
+     - 2,224
+     - +5.9 / +10.0
+   * - 2 (79eedb4)
+     - -39.3 / +8.6
+     - 15 ps
+     - 24 slew buffers, 130 setup endpoints, 12 hold buffers
+     - 351
+     - +15.4 / +10.0
+   * - 2 again (c6faa66)
+     - -39.3 / +8.6
+     - 50 ps
+     - 651 setup endpoints, 18 hold buffers, 804 cells changed
+     - 1,694
+     - +50.0 / +10.0
+
+Extraction of the final database after each second round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second round
+     - setup WNS / TNS at SS, ps
+     - hold at FF, ps
+     - SLVT cells
+   * - 15 ps margin
+     - -23.5 / -132.2
+     - +9.0
+     - 303 of 74,692
+   * - 50 ps margin
+     - -7.4 / -26.8
+     - +9.8
+     - 842 of 74,792 (1.1%)
+
+A repaired path reads 45 to 57 ps worse once its changed nets are routed
+and extracted than the round's estimate left it. The resizer times a net
+that it changed on its placement estimate, and the long nets that it
+resizes drivers for route slower: the third full run's worst path ended on
+an OR3x1 driving 18.7 fF with a 204 ps slew.
+
+With the 15 ps margin the misses were the read request's bank decode
+(``slot_bank``) behind ``vreq_slot``. The worst, ``vreq_slot[24]``, carries
+five hold buffers on its stem, ahead of the fork to the skid and decode
+registers, because an input's minimum delay of 0 counts from the reference
+register's early clock arrival and the capture registers sit about 60 ps
+later at FF (late arrival with the 5% derate, no reconvergence credit
+between the two). The stem's 120 ps of hold buffers at SS then lie on the decode path too.
+With the 50 ps margin the decode closed, and 5 slot registers behind the
+request stage's load enable missed by up to 7.4 ps:
+
+::
+
+  u_read_port.u_request.slot[79]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1278.25 1285.63   -7.38 (VIOLATED)
+    10   37.21  211.90   78.58 1080.04 ^ _078779_/Y (BUFx2_ASAP7_75t_SL)
+    10   28.18  132.53  156.96 1236.99 ^ _078860_/Y (BUFx3_ASAP7_75t_L)
+
+The flow now runs three rounds (71ad0fd), the second and third at 50 ps.
+The third round was started on the database of the second round at 50 ps,
+renamed to the third round's source (``eco_2.odb``).
+
+A clean run, not completed
+==========================
+
+A second clean clone, started at 79eedb4 beside the runs above, was
+stopped in its route stage's detailed route together with the run it
+shared a process group with, so no run of the final flow from an empty
+build folder has been completed.

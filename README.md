@@ -13,10 +13,10 @@ chip carries 12 copies.
 
 ![Routed layout](runs/final.png)
 
-The picture shows the routed database of the first full run (below): the
-16 vertex banks in mirrored pairs above the crossbar band on the south edge,
-the index ring and the stacked patch queue in the north-west, and the signal
-wiring on M2 to M7.
+The picture shows the final database of the fourth full run after its
+second ECO round (below): the 16 vertex banks in mirrored pairs above the
+crossbar band on the south edge, the index ring and the stacked patch queue
+in the north-west, and the signal wiring on M2 to M7.
 
 ## Status
 
@@ -24,87 +24,87 @@ wiring on M2 to M7.
 1fe418e came after it, with the first run's worst setup path as its reason.
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
-Two full runs from a clean checkout stand behind the figures:
+Two runs stand behind the figures below:
 
-* The first full run (41dd365, ECO stage of 449d7e2) built the design to a
-  routed GDS and ran the whole `signoff` command in both modes at SS, TT
-  and FF: SIGNOFF OPEN, 24 checks passed, with timing, slew, IR drop, the
-  netlist-to-RTL comparison and the run record open. Its sign-off figures
-  are the latest that the command has given for a whole run
-  (runs/2026-12-20-first-full-signoff.rst).
-* The second full run (1d5bb13, `make signoff THREADS=10`) carries every
-  fix made since (runs/2026-12-21-second-full-run.rst). It ends its route
-  stage with 0 router violations and setup +5.1 ps at global route, and
-  reads setup -47.4 ps and hold -37.1 ps at FF on the extracted
-  parasitics. Its ECO stage repaired them on the extracted parasitics, but
-  its detailed route of the 11,693 changed nets did not converge, and the
-  run was stopped there without a final database or a sign-off run.
+* The third full run (736f2aa, `make signoff THREADS=6` from a clean
+  checkout) is the latest whole run through the `signoff` command:
+  25 checks passed, setup at SS open at -50.8 ps after one ECO round, and
+  the IR and electrical checks failed only on pending rows that had nothing
+  left under them (runs/2026-12-21-third-full-run.rst).
+* The fourth full run (32bbffe, `make signoff THREADS=8` from a clean
+  checkout to its ECO stage) was taken on in its build folder with the ECO
+  rounds of 79eedb4, c6faa66 and 71ad0fd (runs/2026-12-21-eco-rounds.rst).
+  After three ECO rounds its final database reads setup +20.0 ps at SS and
+  hold +9.9 ps at FF on the flow's own extracted timing. Its sign-off had
+  not finished when these figures were written.
+
+No run of the current flow has yet been completed from an empty build
+folder without a stop.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | first full run, 41dd365 |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists | first full run, 41dd365 |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | first full run, 41dd365 |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | RTL of c959a4d |
-| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | RTL of 1fe418e |
-| cells | about 50,000 (estimate) | 64,302 synthesized at LANES = 6, 70,698 after the clock tree | second full run, 1d5bb13 |
-| setup at SS, `func` | no negative slack | +5.1 ps at global route; -47.4 ps extracted before the ECO stage | second full run, 1d5bb13 |
-| hold, every mode and corner | no negative slack | -31.8 ps at FF at global route, -37.1 ps extracted, both before the ECO stage's hold repair | second full run, 1d5bb13 |
-| port registers within 30 ps of the mean arrival | all | all 1,527, worst 24.4 ps after the clock tree (own check, SS and FF) | second full run, 1d5bb13 |
-| macro clock lead | about 50 ps at SS | 44.1 ps at SS, 29.2 ps at FF after the clock tree | second full run, 1d5bb13 |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 slew misses on the extracted route-stage database, before the ECO stage | second full run, 1d5bb13 |
-| SLVT share | at most 25% | 3 of 70,698 cells after the clock tree | second full run, 1d5bb13 |
-| static IR drop | at most 2% per rail | VDD 1.09%, VSS 0.97%: the new grid drawn on the first run's routed database, timed by sign-off's power and ir checks | first run's database, grid of 7fad71c |
-| routing, DRC, LVS | clean | route stage 0 router violations (second full run); sign-off routing, DRC, LVS, grid and placement pass (first full run) | as stated |
-| crossings, structure, equivalence | pass | pass | first full run, 41dd365 |
-| netlist against RTL | pass | sign-off's rtl check on a placed database proved 10,196 of 10,272 registers and every macro input, with no difference in the random runs | synthesis of c847097 |
-| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 or 1,379 flops on `core_clk`, 1 of 89 on `fabric_clk`, 2,886 cycles with no X | first full run, 41dd365 |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | first full run, 41dd365 |
-| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.0% at floorplan | frozen at ad7db71 |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | third full run, 736f2aa |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists (gatesim 24 of 24) | third full run, 736f2aa |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | third full run, 736f2aa |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | third full run, 736f2aa |
+| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | third full run, 736f2aa |
+| cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 73,680 placed in the final database | third full run, 736f2aa |
+| setup at SS, `func` | no negative slack | sign-off -50.8 ps (105 endpoints) after one ECO round; +20.0 ps on the flow's extraction after three ECO rounds, not yet judged by sign-off | third full run, 736f2aa; fourth full run, 71ad0fd |
+| hold, every mode and corner | no negative slack | sign-off +4.5 ps in `func` at FF, +24.1 ps in `shift` at SS; +9.9 ps at FF on the flow's extraction after three ECO rounds | third full run, 736f2aa; fourth full run, 71ad0fd |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.5 ps at SS, within its limit; the plan's 30 ps missed by the own clock check (33.5 ps, and 33.2 ps in the fourth run) | third full run, 736f2aa |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 64.0 ps at SS, 42.2 ps at FF; 81.6 and 50.0 ps in the fourth run, whose 75 ps target on placement parasitics overshoots once extracted | third full run, 736f2aa; fourth full run, c6faa66 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 283.7 ps at SS against 320 ps) | third full run, 736f2aa |
+| SLVT share | at most 25% | 159 of 73,680 cells (0.2%); 886 of 74,821 (1.2%) after three ECO rounds | third full run, 736f2aa; fourth full run, 71ad0fd |
+| static IR drop | at most 2% per rail | VDD 0.95% (6.67 mV), VSS 0.91% (6.37 mV) | third full run, 736f2aa |
+| routing, DRC, LVS | clean | sign-off's routing (0 of 75,320 nets open), DRC and LVS pass; every ECO round's detailed route ends with 0 violations | third full run, 736f2aa; fourth full run |
+| crossings, structure, equivalence | pass | pass | third full run, 736f2aa |
+| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | third full run, 736f2aa |
+| scan shift through every chain | every chain shifts | pass on the final database with the corrected script of 007fcbc: 7 chains of 1,378 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,884 cycles with no X; the run's own scan-shift step failed before that correction | third full run's database |
+| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | third full run, 736f2aa |
+| power at TT, sustained workload | (estimate) | 100.4 mW, 55.4 mW of it in the register files | third full run, 736f2aa |
+| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.2% at floorplan | frozen at ad7db71 |
 
 Closed:
 
 * The RTL of every unit at full size (LANES = 6), frozen at ad7db71, and
   the read port's reset moved into the output register (1fe418e).
-* The patch intake's depth at the port: doc/interface.rst states when
-  `patch_ready` falls, and the bench checks it, which catches mutant 90.
-* Synthesis keeps the RTL's register names (no FSM recoding, register
-  arrays mapped to words first), so the netlist-to-RTL check finds every
-  register and macro input by name.
-* Repeatability: placement and the clock tree gave the same figures in two
-  clean runs at 8 and 10 threads, and the route stage's global route the
-  same at 5 and 10 threads (regions sorted by name, not by handle).
-* Port buffers on every signal port, hold constraints on the scan inputs,
-  and the gated branch of the index ring's output registers balanced.
-* The power grid redrawn for the bank row (runs/2026-12-21-power-grid.rst).
-* Hand-off views and the pin check (`make handoff`), built in the first
-  full run's flow.
-* CI (`bash .ci/run`) passes with an empty home: 5 of 5 steps at 930860b
-  (16 minutes) and at 9c53015.
+* The parameter lanes and their own logic are fenced above the bank row
+  (736f2aa). Hold on the extracted route-stage database improved from
+  -37.1 ps (second full run) to -33.6 ps, and to -20.7 ps with the macro
+  input padding of 32bbffe. The ECO stage's first hold repair fell from
+  6,681 buffers to 485 and 332
+  (runs/2026-12-21-lane-logic-and-macro-clock.rst).
+* The ECO stage routes its changes clean in every round and leaves no net
+  open (sign-off's routing check on the third full run).
+* Static IR drop, slew, capacitance and port buffers pass sign-off on the
+  third full run's final database.
+* Synthesis keeps the RTL's register names, and sign-off's rtl check
+  passes.
+* Repeatability: placement gave the same figures at 5, 6 and 8 threads
+  (design area 15,521 um2, WNS -8.10 ps, TNS -45.16 ps), and the clock
+  tree the same at 5 and 6 threads.
+* Hand-off views and the pin check (`make handoff`), built in the third
+  full run.
+* CI (`bash .ci/run`) passes with an empty home at 6cff9a1.
 
 Open (each stands in `signoff/pending`):
 
-* Setup and hold on the extracted parasitics. The ECO stage repairs them
-  and routes the changed nets, but hold repair on the extracted parasitics
-  took 6,681 buffers for 2,331 endpoints. The worst sit behind the lane
-  clock gates: one lane-3 leaf reads 77 ps later at global route than on
-  the placement estimate that the clock-tree stage repaired against
-  (runs/2026-12-21-route-hold-repair.rst). That lane's u multiplier was
-  placed south of the bank row, in the crossbar band, so its gated tree
-  crosses the banks twice (runs/2026-12-21-second-full-run.rst). The
-  incremental route of the 11,693 changed nets took 47 minutes, and the
-  detailed route did not converge (9,595 violations after 8 iterations of
-  its last attempt), where the run was stopped. A fence
-  that packs the lane registers into a 20 um strip north of the bank row
-  lowered the register arrival spread at SS from 86.7 to 57.4 ps and hold
-  at global route from -60.5 to -6.8 ps, but lengthened the wiring by 20%
-  and read setup -523.6 ps at global route, so it was not adopted
-  (runs/2026-12-21-lane-fence-trial.rst). Soft blockages over the bank
-  row's channels made global placement diverge (GPL-0305). Two ways of
-  keeping the lanes north have been tried and missed so far.
-* Slew, capacitance and IR drop are not yet measured by sign-off on a
-  database with the new grid, margins and port buffers.
-* The run record (`runs/signoff.csv`) waits for a run worth recording.
+* Setup at SS as sign-off reads it. The third full run missed by 50.8 ps
+  after one ECO round. Changed nets route 45 to 57 ps slower than the
+  estimate that each ECO round repairs on, so the flow now runs three
+  rounds, the later two at a 50 ps margin. The fourth run's final database
+  after them reads +20.0 ps on the flow's extraction, and its sign-off is
+  the next result.
+* The plan's port-register window of 30 ps: 33.5 ps at SS (sign-off's own
+  limit of 44.45 ps passes).
+* The macro clock lead: the fourth run's clock-tree stage aims at 75 ps on
+  placement parasitics from a global-route reading, but extraction reads
+  the lead larger than placement, not smaller (64.0 ps from 49.9 in the
+  third run, 81.6 ps from 60.8 in the fourth), so the fourth run misses
+  the own 35 to 65 ps check. Two measurements put the placement target
+  near 35 ps.
+* A full run of the current flow from an empty build folder, and the run
+  record (`runs/signoff.csv`) that needs a run without open timing.
 * Release 1.0 waits for a signed-off run.
 
 ## Building and testing
@@ -120,9 +120,9 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the four-state run, the flow to placement and global route,
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
-                      # every own check and the whole sign-off run (over 4 hours on 10 threads)
+                      # every own check and the whole sign-off run (about 5 hours on 8 threads)
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
-make cts route eco final   # clock tree, global and detailed route, ECO stage, final database and GDS
+make cts route eco final   # clock tree, global and detailed route, three ECO rounds, final database and GDS
 make handoff          # GDS, LEF abstract, timing models at SS and FF, netlist, SPEF, SDC
 make check            # floorplan, pin, macro and scan-chain check on the placed database
 make check-final      # the same check on the final database

@@ -77,24 +77,43 @@ ended with 0 violations.
      - 651 setup endpoints, 18 hold buffers, 804 cells changed
      - 1,694
      - +50.0 / +10.0
+   * - 3 (71ad0fd, 7 threads)
+     - -7.4 / +9.8
+     - 50 ps
+     - 2 slew buffers, 284 setup endpoints, 5 hold buffers, 146 cells
+       changed
+     - 379
+     - +30.8 / +10.0
 
-Extraction of the final database after each second round:
+Extraction of the final database after the last round:
 
 .. list-table::
    :header-rows: 1
 
-   * - second round
+   * - rounds
      - setup WNS / TNS at SS, ps
      - hold at FF, ps
      - SLVT cells
-   * - 15 ps margin
+   * - two, the second at 15 ps
      - -23.5 / -132.2
      - +9.0
      - 303 of 74,692
-   * - 50 ps margin
+   * - two, the second at 50 ps
      - -7.4 / -26.8
      - +9.8
      - 842 of 74,792 (1.1%)
+   * - three, the later two at 50 ps
+     - +20.0 / 0
+     - +9.9
+     - 886 of 74,821 (1.2%)
+
+Sign-off on the database after two rounds (the second at 50 ps) read the
+same setup figure as the flow:
+
+::
+
+  OPEN  slack        35 of 36 items passed, 498 s
+          fail setup/func/SS: -0.007378 ns (at least 0), u_read_port.u_request.pending[0]$_SDFF_PP0_/QN to u_read_port.u_request.slot[79]$_DFFE_PP_/D; 5 of 21410 endpoints miss, by 0.02677 ns in all
 
 A repaired path reads 45 to 57 ps worse once its changed nets are routed
 and extracted than the round's estimate left it. The resizer times a net
@@ -119,8 +138,24 @@ request stage's load enable missed by up to 7.4 ps:
     10   28.18  132.53  156.96 1236.99 ^ _078860_/Y (BUFx3_ASAP7_75t_L)
 
 The flow now runs three rounds (71ad0fd), the second and third at 50 ps.
-The third round was started on the database of the second round at 50 ps,
-renamed to the third round's source (``eco_2.odb``).
+The third round was started, in a copy of the build folder, on the
+database of the second round at 50 ps, renamed to the third round's source
+(``eco_2.odb``). Its detailed route of 379 nets took 14 minutes and ended
+with 0 violations, and the final extraction read setup +20.0 ps at SS and
+hold +9.9 ps at FF.
+
+The second round at 50 ps ran in a copy of the build folder whose first
+round came from 79eedb4. Its content stamp of flow/eco.tcl was set by hand
+to the c6faa66 script, which differs from the 79eedb4 one only in taking
+the round's setup margin from the Makefile (15 ps for the first round, as
+before), so that make kept the first round instead of running it again.
+
+The three rounds raise the SLVT share to 1.2% and move the macro clock
+lead, which the clock-tree stage's 75 ps target had already set too high:
+the own clock check read 81.6 ps at SS (50.0 ps at FF) on the database
+after two rounds, against its 35 to 65 ps. The third full run, with a
+50 ps target, read 64.0 ps. Extraction reads the lead 14 to 21 ps above
+the placement figure, while global route read it 13 ps below.
 
 A clean run, not completed
 ==========================

@@ -164,10 +164,38 @@ which is removed after that repair. Both changes are in flow/cts.tcl from
 buffers for 1,954 endpoints, and the stage ended at +4.0 ps of hold (FF)
 and -0.4 ps of setup (SS) on placement parasitics with 71,802 cells.
 
+Extracted
+=========
+
+The full runs at 736f2aa and 32bbffe gave the extracted figures. The
+lane fence held: the ECO stage's first hold repair needed 485 and 332
+buffers, against 6,681 in the second full run. The lead target did not:
+extraction reads the macro lead larger than placement, not smaller as
+global route does, so the 75 ps target overshoots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro lead at SS / FF, ps
+     - placement
+     - global route
+     - extracted final database
+   * - target 50 ps (736f2aa)
+     - 49.9 / 28.3
+     - not read
+     - 64.0 / 42.2
+   * - target 75 ps (32bbffe)
+     - 60.8 / 34.7
+     - 47.6 / 21.3
+     - 81.6 / 50.0
+
+The padding of the macro inputs did what it was for: hold on the
+extracted route-stage database was -20.7 ps against -33.6 ps, and no
+macro pin was among the worst hold endpoints at global route.
+
 Not checked
 ===========
 
-- Extracted parasitics of either change. The full runs at 736f2aa and
-  32bbffe give them.
 - Balancing the macro subtree's west and north branches against the east
-  one, which would take the rest of the macro-pin misses at their cause.
+  one.
+- A placement target near 35 ps, which the two extracted figures point to.

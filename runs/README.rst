@@ -405,9 +405,9 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-21-eco-rounds.rst
-   * - same, second ECO round at 50 ps, final database
+   * - same, second ECO round at 50 ps, final database, sign-off
      - c6faa66 (second round onward)
-     - final database
+     - sign-off (slack open, -7.4 ps on 5 endpoints)
      - -7.4
      - -26.8
      - +9.8
@@ -415,10 +415,21 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-21-eco-rounds.rst
+   * - same, third ECO round at 50 ps, final database
+     - 71ad0fd (third round onward)
+     - final database
+     - +20.0
+     - 0
+     - +9.9
+     -
+     - 0 (router)
+     -
+     - 2026-12-21-eco-rounds.rst
 
-The routed picture (final.png) is ``make image-final`` of the clean run's
-final database, scaled to 1,000 pixels and 64 colours with ImageMagick's
-``convert``. place.png is ``make image`` of an earlier placed database.
+The pictures are flow/image.tcl (``make image`` and ``make image-final``)
+of the fourth full run's placed database and of its final database after
+the second ECO round (c6faa66), scaled to 1,000 pixels and 64 colours with
+ImageMagick's ``convert``.
 
 Surviving mutants
 =================

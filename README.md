@@ -14,7 +14,7 @@ chip carries 12 copies.
 ![Routed layout](runs/final.png)
 
 The picture shows the final database of the fourth full run after its
-second ECO round (below): the 16 vertex banks in mirrored pairs above the
+second ECO round: the 16 vertex banks in mirrored pairs above the
 crossbar band on the south edge, the index ring and the stacked patch queue
 in the north-west, and the signal wiring on M2 to M7.
 
@@ -26,42 +26,42 @@ The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
 Two runs stand behind the figures below:
 
-* The third full run (736f2aa, `make signoff THREADS=6` from a clean
-  checkout) is the latest whole run through the `signoff` command:
-  25 checks passed, setup at SS open at -50.8 ps after one ECO round, and
-  the IR and electrical checks failed only on pending rows that had nothing
-  left under them (runs/2026-12-21-third-full-run.rst).
 * The fourth full run (32bbffe, `make signoff THREADS=8` from a clean
   checkout to its ECO stage) was taken on in its build folder with the ECO
-  rounds of 79eedb4, c6faa66 and 71ad0fd (runs/2026-12-21-eco-rounds.rst).
-  After three ECO rounds its final database reads setup +20.0 ps at SS and
-  hold +9.9 ps at FF on the flow's own extracted timing. Its sign-off had
-  not finished when these figures were written.
+  rounds of 79eedb4 and c6faa66 (runs/2026-12-21-eco-rounds.rst). Sign-off
+  on its final database after two ECO rounds: SIGNOFF OPEN, 27 checks
+  passed, open setup at SS (-7.4 ps on 5 endpoints) and the run record.
+  After a third ECO round (71ad0fd) the flow's own extraction reads setup
+  +20.0 ps at SS and hold +9.9 ps at FF; sign-off of that database had not
+  finished when these figures were written.
+* The third full run (736f2aa, `make signoff THREADS=6` from a clean
+  checkout, uninterrupted) ended with setup at -50.8 ps after one ECO round
+  (runs/2026-12-21-third-full-run.rst).
 
 No run of the current flow has yet been completed from an empty build
 folder without a stop.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | third full run, 736f2aa |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists (gatesim 24 of 24) | third full run, 736f2aa |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | third full run, 736f2aa |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | third full run, 736f2aa |
-| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | third full run, 736f2aa |
-| cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 73,680 placed in the final database | third full run, 736f2aa |
-| setup at SS, `func` | no negative slack | sign-off -50.8 ps (105 endpoints) after one ECO round; +20.0 ps on the flow's extraction after three ECO rounds, not yet judged by sign-off | third full run, 736f2aa; fourth full run, 71ad0fd |
-| hold, every mode and corner | no negative slack | sign-off +4.5 ps in `func` at FF, +24.1 ps in `shift` at SS; +9.9 ps at FF on the flow's extraction after three ECO rounds | third full run, 736f2aa; fourth full run, 71ad0fd |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.5 ps at SS, within its limit; the plan's 30 ps missed by the own clock check (33.5 ps, and 33.2 ps in the fourth run) | third full run, 736f2aa |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 64.0 ps at SS, 42.2 ps at FF; 81.6 and 50.0 ps in the fourth run, whose 75 ps target on placement parasitics overshoots once extracted | third full run, 736f2aa; fourth full run, c6faa66 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 283.7 ps at SS against 320 ps) | third full run, 736f2aa |
-| SLVT share | at most 25% | 159 of 73,680 cells (0.2%); 886 of 74,821 (1.2%) after three ECO rounds | third full run, 736f2aa; fourth full run, 71ad0fd |
-| static IR drop | at most 2% per rail | VDD 0.95% (6.67 mV), VSS 0.91% (6.37 mV) | third full run, 736f2aa |
-| routing, DRC, LVS | clean | sign-off's routing (0 of 75,320 nets open), DRC and LVS pass; every ECO round's detailed route ends with 0 violations | third full run, 736f2aa; fourth full run |
-| crossings, structure, equivalence | pass | pass | third full run, 736f2aa |
-| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | third full run, 736f2aa |
-| scan shift through every chain | every chain shifts | pass on the final database with the corrected script of 007fcbc: 7 chains of 1,378 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,884 cycles with no X; the run's own scan-shift step failed before that correction | third full run's database |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | third full run, 736f2aa |
-| power at TT, sustained workload | (estimate) | 100.4 mW, 55.4 mW of it in the register files | third full run, 736f2aa |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | fourth run, sign-off at c6faa66 |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists (gatesim 24 of 24) | fourth run, sign-off at c6faa66 |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | fourth run, sign-off at c6faa66 |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | fourth run, sign-off at c6faa66 |
+| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | fourth run, sign-off at c6faa66 |
+| cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 74,792 placed in the final database | fourth run, sign-off at c6faa66 |
+| setup at SS, `func` | no negative slack | sign-off -7.4 ps (5 of 21,410 endpoints) after two ECO rounds; +20.0 ps on the flow's extraction after three, not yet judged by sign-off | fourth run, c6faa66; 71ad0fd |
+| hold, every mode and corner | no negative slack | sign-off +10.0 ps in `func` at FF, +20.3 ps in `shift` at SS; +9.9 ps at FF on the flow's extraction after three ECO rounds | fourth run, c6faa66; 71ad0fd |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.2 ps at SS, within its limit; the plan's 30 ps missed (own clock check) | fourth run, c6faa66 |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.6 ps at SS, 50.0 ps at FF (missed); 64.0 and 42.2 ps in the third run | fourth run, c6faa66; third run, 736f2aa |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | fourth run, sign-off at c6faa66 |
+| SLVT share | at most 25% | 842 of 74,792 cells (1.1%); 886 of 74,821 (1.2%) after three ECO rounds | fourth run, c6faa66; 71ad0fd |
+| static IR drop | at most 2% per rail | VDD 0.96% (6.75 mV), VSS 0.90% (6.31 mV) | fourth run, sign-off at c6faa66 |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; every ECO round's detailed route ends with 0 violations | fourth run, sign-off at c6faa66 |
+| crossings, structure, equivalence | pass | pass | fourth run, sign-off at c6faa66 |
+| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | fourth run, sign-off at c6faa66 |
+| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,884 cycles with no X | fourth run, c6faa66 |
+| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | fourth run, c6faa66 |
+| power at TT, sustained workload | (estimate) | 100.8 mW, 55.4 mW of it in the register files | fourth run, sign-off at c6faa66 |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.2% at floorplan | frozen at ad7db71 |
 
 Closed:
@@ -87,22 +87,22 @@ Closed:
   full run.
 * CI (`bash .ci/run`) passes with an empty home at 6cff9a1.
 
-Open (each stands in `signoff/pending`):
+Open (each stands in `signoff/pending`, or as stated):
 
-* Setup at SS as sign-off reads it. The third full run missed by 50.8 ps
-  after one ECO round. Changed nets route 45 to 57 ps slower than the
-  estimate that each ECO round repairs on, so the flow now runs three
-  rounds, the later two at a 50 ps margin. The fourth run's final database
-  after them reads +20.0 ps on the flow's extraction, and its sign-off is
-  the next result.
-* The plan's port-register window of 30 ps: 33.5 ps at SS (sign-off's own
+* Setup at SS as sign-off reads it. Changed nets route 45 to 57 ps slower
+  than the estimate that each ECO round repairs on, so the flow runs three
+  rounds, the later two at a 50 ps margin. After two rounds sign-off read
+  -7.4 ps, after three the flow's extraction reads +20.0 ps, and sign-off
+  of that database is the next result. Until sign-off has judged it, no
+  pending row covers setup, and a sign-off run of this commit on the
+  two-round database fails on slack.
+* The plan's port-register window of 30 ps: 33.2 ps at SS (sign-off's own
   limit of 44.45 ps passes).
-* The macro clock lead: the fourth run's clock-tree stage aims at 75 ps on
-  placement parasitics from a global-route reading, but extraction reads
-  the lead larger than placement, not smaller (64.0 ps from 49.9 in the
-  third run, 81.6 ps from 60.8 in the fourth), so the fourth run misses
-  the own 35 to 65 ps check. Two measurements put the placement target
-  near 35 ps.
+* The macro clock lead: the clock-tree stage aims at 75 ps on placement
+  parasitics from a global-route reading, but extraction reads the lead
+  larger than placement, not smaller (64.0 ps from 49.9 in the third run,
+  81.6 ps from 60.8 in the fourth), so the fourth run misses the own 35 to
+  65 ps check. The two measurements put the placement target near 35 ps.
 * A full run of the current flow from an empty build folder, and the run
   record (`runs/signoff.csv`) that needs a run without open timing.
 * Release 1.0 waits for a signed-off run.

@@ -12,8 +12,8 @@ The behaviour at the ports and registers is specified in the Laholm-TESS
 interface specification. These notes cover what the chip must provide and
 what its users must keep to.
 
-Every figure below names the run that made it. Two runs stand behind them
-so far, and each table is refreshed from the release run.
+Every figure below names the run that made it, and each table is refreshed
+from the release run.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +21,15 @@ so far, and each table is refreshed from the release run.
 
    * - Run
      - What it is
-   * - first sign-off run
-     - the sign-off report of the first full run from a clean checkout
-       (RTL ad7db71), on its final database, in modes ``func`` and
-       ``shift`` at SS, TT and FF
-   * - first views run
-     - ``make handoff`` on the final database of the first sign-off run,
-       with the comparison of each timing model against the block
+   * - fourth run
+     - the sign-off report of the fourth full run's final database after
+       its second ECO round, in modes ``func`` and ``shift`` at SS, TT and
+       FF. The run was started from a clean checkout at 32bbffe and taken
+       on in its build folder from the ECO stage at c6faa66, with two ECO
+       rounds, the second at a 50 ps setup margin.
+   * - fourth views run
+     - ``make handoff`` on the final database of the fourth run, with the
+       comparison of each timing model against the block
 
 
 Hand-off views
@@ -127,41 +129,42 @@ clock pin, with the 5% derates.
      - Run
    * - ``core_clk``
      - SS
-     - 345.5
-     - 23.6 (44.5)
-     - 249.1 / 377.7
-     - 236.6 / 396.6
-     - first sign-off run, first views run
+     - 421.5
+     - 33.2 (44.5)
+     - 284.8 / 421.4
+     - 270.5 / 442.5
+     - fourth run, fourth views run
    * - ``core_clk``
      - TT
-     - 258.6
-     - 19.0 (44.5)
-     - 185.0 / 296.5
-     - 175.7 / 311.4
-     - first sign-off run, first views run
+     - 326.6
+     - 27.2 (44.5)
+     - 227.9 / 336.9
+     - 216.5 / 353.8
+     - fourth run, fourth views run
    * - ``core_clk``
      - FF
-     - 210.0
-     - 16.7 (44.5)
-     - 148.6 / 249.4
-     - 141.1 / 261.9
-     - first sign-off run, first views run
+     - 272.9
+     - 23.6 (44.5)
+     - 194.6 / 287.2
+     - 184.9 / 301.6
+     - fourth run, fourth views run
    * - ``fabric_clk``
      - SS
-     - 71.7
-     - 3.4 (100)
-     - 54.0 / 63.9
-     - 51.3 / 67.1
-     - first sign-off run, first views run
+     - 71.6
+     - 3.9 (100)
+     - 56.7 / 67.6
+     - 53.8 / 71.0
+     - fourth run, fourth views run
    * - ``fabric_clk``
      - FF
-     - 42.6
-     - 2.3 (100)
-     - 33.8 / 40.2
-     - 32.1 / 42.2
-     - first sign-off run, first views run
+     - 43.4
+     - 3.2 (100)
+     - 35.2 / 43.2
+     - 33.4 / 45.3
+     - fourth run, fourth views run
 
-The worst clock-pin slew at TT is 37.4 ps (first sign-off run).
+The worst clock-pin slew at TT is 54.2 ps, against sign-off's limit of
+60 ps (fourth run).
 
 Port budgets count from the mean arrival of the named clock at the block's
 port registers. The chip tree must deliver ``core_clk`` to the block and to
@@ -243,14 +246,15 @@ tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
 data returns 4 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
-Sign-off found the port paths within their budgets in ``func`` (first
-sign-off run). The worst output setup slack is 128.4 ps at SS
-(``patch_ready``) and the worst output hold slack 29.3 ps at FF
-(``vrd_data[503]``). The worst hold slack of the whole block at SS, 18.4
-ps, is on an input (``patch_data[50]``). In ``shift``, hold misses by 69.5 ps at SS on four
-``scan_in`` paths to the first flop of a chain, which the flow does not yet
-repair. Until it does, the chip must hold each ``scan_in`` 70 ps longer
-than its budget says.
+In the fourth run, sign-off found every output path within its budget in
+``func``. The worst output setup slack is 143.6 ps at SS (``patch_ready``)
+and the worst output hold slack 23.2 ps at FF (``index_data[63]``). Setup
+at SS misses by up to 7.4 ps on five slot registers of the read request,
+on paths from its ``pending[0]`` register, and that leaves the run's
+sign-off open. The worst hold slack of the whole block at SS, 23.1 ps, is
+between two lane registers. In ``shift``, hold is met at every corner, and
+the worst at SS is 20.3 ps on ``scan_in[6]``. The scan inputs therefore
+need no more than their budgets.
 
 
 Timing models against the block
@@ -279,39 +283,39 @@ in ps.
      - Run
    * - ``func``
      - SS
-     - -31.8 to -5.9
-     - -24.1 to -5.9
-     - +0.7 to +27.4
-     - +10.5 to +39.0
-     - first views run
+     - -38.9 to -6.0
+     - -30.5 to -5.8
+     - +0.2 to +2.3
+     - +6.9 to +27.9
+     - fourth views run
    * - ``func``
      - TT
-     - -23.0 to -4.2
-     - -18.3 to -4.3
-     - +0.5 to +18.3
-     - +7.3 to +27.6
-     - first views run
+     - -29.5 to -4.2
+     - -23.3 to -4.4
+     - +0.2 to +1.5
+     - +4.6 to +18.9
+     - fourth views run
    * - ``func``
      - FF
-     - -18.6 to -3.4
-     - -15.0 to -3.4
-     - +0.3 to +13.3
-     - +5.8 to +20.8
-     - first views run
+     - -24.4 to -3.3
+     - -19.2 to -3.4
+     - +0.1 to +1.1
+     - +3.4 to +14.4
+     - fourth views run
    * - ``shift``
      - SS
-     - -31.8 to -5.9
-     - -24.1 to -5.9
-     - up to +26.6
-     - up to +39.0
-     - first views run
+     - -38.9 to -6.0
+     - -34.2 to -5.8
+     - +0.2 to +2.3
+     - +6.9 to +27.9
+     - fourth views run
    * - ``shift``
      - FF
-     - -18.6 to -3.4
-     - -15.2 to -3.4
-     - up to +12.1
-     - up to +20.8
-     - first views run
+     - -24.4 to -3.3
+     - -23.0 to -3.4
+     - +0.1 to +1.1
+     - +3.4 to +14.4
+     - fourth views run
 
 A few arcs in ``func``, block and model, in ps:
 
@@ -327,52 +331,58 @@ A few arcs in ``func``, block and model, in ps:
      - Run
    * - ``vreq_slot[10]`` setup
      - SS
-     - 53.3
-     - 22.5
-     - -30.7
-     - first views run
+     - -3.6
+     - -40.8
+     - -37.1
+     - fourth views run
    * - ``vreq_slot[10]`` setup
      - FF
-     - 13.3
-     - -5.3
-     - -18.6
-     - first views run
+     - -58.4
+     - -81.0
+     - -22.6
+     - fourth views run
    * - ``vrd_data[140]`` clock-to-output, late
      - SS
-     - 474.5
-     - 476.5
-     - +2.0
-     - first views run
+     - 539.8
+     - 540.2
+     - +0.4
+     - fourth views run
    * - ``vrd_data[140]`` clock-to-output, early
      - FF
-     - 251.4
-     - 259.0
-     - +7.6
-     - first views run
+     - 302.7
+     - 310.6
+     - +7.9
+     - fourth views run
    * - ``core_clk`` insertion, min
      - SS
-     - 236.6
-     - 249.1
-     - +12.5
-     - first views run
+     - 270.5
+     - 284.8
+     - +14.2
+     - fourth views run
    * - ``core_clk`` insertion, max
      - SS
-     - 396.6
-     - 377.7
-     - -18.9
-     - first views run
+     - 442.5
+     - 421.4
+     - -21.1
+     - fourth views run
 
 The models are optimistic on every setup and hold check and on every early
-clock-to-output. The writer leaves the block's derates out of the models,
-and the chip's derates stretch the model's delay arcs but not its setup and
-hold checks. Each output also has one clock-to-output arc, which the chip
-then reads early and late by its derates alone. Where a chip timing closes
-on the models, it must keep at least these margins at the block's pins:
-32 ps of setup and 24 ps of hold at the inputs, and 39 ps of hold at the
-outputs (SS, first views run). The setup and hold arcs are single values at a
-sharp input edge, so a slow edge from a chip driver is not seen inside the
-block. Timing the block's interface flat, with ``laholm_tess.v`` and its
-parasitics, removes both differences.
+clock-to-output, and a late clock-to-output is at most 2.3 ps above the
+block's (fourth views run). The writer leaves the block's derates out of
+the models, and the chip's derates stretch the model's delay arcs but not
+its setup and hold checks. Each output also has one clock-to-output arc,
+which the chip then reads early and late by its derates alone. Where a chip
+timing closes on the models, it must keep at least these margins at the
+block's pins (SS, fourth views run):
+
+* 39 ps of setup and 31 ps of hold at the inputs
+* 35 ps of hold at ``scan_in`` in ``shift``
+* 28 ps of hold at the outputs
+
+The setup and hold arcs are single values at a sharp input edge, so a slow
+edge from a chip driver is not seen inside the block. Timing the block's
+interface flat, with ``laholm_tess.v`` and its parasitics, removes both
+differences.
 
 
 Power
@@ -390,35 +400,36 @@ with both clocks at speed), in mW:
      - 12 instances
      - Run
    * - register files (22 macros)
-     - 55.3
+     - 55.4
      - 664
-     - first sign-off run
+     - fourth run
    * - clock tree
-     - 12.2
-     - 146
-     - first sign-off run
+     - 11.6
+     - 139
+     - fourth run
    * - registers
-     - 16.2
-     - 195
-     - first sign-off run
+     - 16.0
+     - 192
+     - fourth run
    * - combinational logic
-     - 15.6
-     - 187
-     - first sign-off run
+     - 17.9
+     - 215
+     - fourth run
    * - total
-     - 99.3
-     - 1,192
-     - first sign-off run
+     - 100.8
+     - 1,210
+     - fourth run
    * - leakage, within the total
-     - 2.9
+     - 3.0
      - 35
-     - first sign-off run
+     - fourth run
 
-That is 142 mA per rail for one instance at 0.7 V, and 1.70 A for 12. The
+That is 144 mA per rail for one instance at 0.7 V, and 1.73 A for 12. The
 register-file figures rest on the power that the requirements give each
 macro (2.5 mW for a 128x64 and 1.0 mW for a 32x46), so they and the total
-are estimates. Leakage at SS is about seven times that at TT. The activity
-comes from a simulation without cell delays, so glitch power is left out.
+are estimates. In the first full run from a clean checkout (RTL ad7db71),
+leakage at SS was about seven times that at TT. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 
 Static drop
@@ -441,19 +452,19 @@ above.
      - Left for the chip grid
      - Run
    * - ``VDD``
-     - 2.19% (15.3 mV)
-     - (114.1, 68.9) um, top of the bank row's centre channels
-     - none, 0.19% over
-     - first sign-off run
+     - 0.96% (6.75 mV)
+     - (64.7, 68.9) um, at ``macro_clock_pair_buf_7``
+     - 1.04% (7.25 mV)
+     - fourth run
    * - ``VSS``
-     - 1.94% (13.6 mV)
-     - (58.8, 120.4) um
-     - 0.06% (0.45 mV)
-     - first sign-off run
+     - 0.90% (6.31 mV)
+     - (112.3, 68.6) um, at ``macro_clock_pair_buf_9``
+     - 1.10% (7.69 mV)
+     - fourth run
 
-The block's grid alone breaks the limit on ``VDD`` in this run, so the chip
-grid has no share left on either rail until the block's grid gains strap
-metal. These are estimates, because the register files' power is.
+The block's grid takes about half of the limit on each rail, and the rest
+is left to the chip grid. These are estimates, because the register files'
+power is.
 
 
 Pins
@@ -479,12 +490,12 @@ pin along each edge.
      - 958
      - M5, M7
      - 0.254 um (on the track of each pin's layer)
-     - first views run
+     - fourth views run
    * - west
      - 107
      - M4, M6
      - 0.576 um
-     - first views run
+     - fourth views run
 
 The exact order is in the Laholm-TESS design plan, section Pin plan, and
 every pin's place and centre is in ``laholm_tess_pins.tsv``. ``make
@@ -499,11 +510,13 @@ Abutment and keep-outs
 
 The north and east edges abut other cluster blocks and carry no pins. The
 abstract obstructs the whole outline on M1 to M7, where the block routes its
-signals, and the block's own M8 straps (6 for each rail, 1.6 um wide,
-running east to west). M9 carries only the supply pins.
+signals, and the block's own M8 straps (22 for each rail, 1.6 um wide,
+running east to west, with the two rails alternating 2.7 um apart), as the
+abstract of the fourth views run holds them. M9 carries only the supply
+pins.
 
-The chip may run only power over the block, on M8 between the block's M8
-straps and on M9. A chip strap on M9 must land on the block's strap of the
+The chip may run only power over the block, and only on M9, because the
+block's M8 straps leave gaps of 1.1 um. A chip strap on M9 must land on the block's strap of the
 same rail or stay clear of the other rail's. No chip signal may cross the
 block on any layer.
 
@@ -554,23 +567,19 @@ functional use. Shift runs at 100 MHz.
      - Clock
      - Flops
      - Run
-   * - 0 to 5
+   * - 0 to 6
      - ``core_clk``
      - 1,378 each
-     - first sign-off run, scan shift on the final database
-   * - 6
-     - ``core_clk``
-     - 1,379
-     - first sign-off run, scan shift on the final database
+     - fourth run, scan shift on the final database
    * - 7
      - ``fabric_clk``
-     - 89
-     - first sign-off run, scan shift on the final database
+     - 88
+     - fourth run, scan shift on the final database
 
 No chain crosses a clock domain, so no lock-up latch is needed. The chains
-hold 9,736 flops, and a full load takes 1,379 shift cycles, 13.8 us at
-100 MHz. ``shift`` timing at SS has 497 ps of setup slack and misses hold
-by 69.5 ps on the ``scan_in`` paths (see Port budgets).
+hold 9,734 flops, and a full load takes 1,378 shift cycles, 13.8 us at
+100 MHz. In the fourth run, ``shift`` timing at SS has 397 ps of setup
+slack and 20.3 ps of hold slack (see Port budgets).
 
 
 What the chip and its users must do
@@ -594,18 +603,20 @@ What the chip and its users must do
 What was run on the views
 =========================
 
-In the first views run, each model was read back with the abstract in a
+In the fourth views run, each model was read back with the abstract in a
 wrapper netlist, linked and timed, and every arc was compared with the
 block as above. The resolved SDCs were checked to source nothing, and the
 pin table was checked against the order and the abstract.
 
-The resolved ``func`` SDC was also read alone, without the sign-off
-procedures, on the final netlist and parasitics at SS. It gave the setup
-of sign-off's run exactly (-52.45 ps, 3,034.9 ps in all) and a worst hold
-of 15.8 ps against sign-off's 18.4 ps. The hold difference was not traced.
+On the final database of the first full run from a clean checkout (RTL
+ad7db71), the resolved ``func`` SDC was also read alone, without the
+sign-off procedures, on the final netlist and parasitics at SS. It gave the
+setup of that run's sign-off exactly (-52.45 ps, 3,034.9 ps in all) and a
+worst hold of 15.8 ps against sign-off's 18.4 ps. The hold difference was
+not traced.
 The resolved SDC's reference register is picked for SS and FF together,
 where sign-off picks one for each corner alone, and that moves input hold
-by a few ps.
+by a few ps. This read has not been repeated on the fourth run.
 
 Not yet run on the views: a chip-level read of the physical netlist against
 the GDS (layout versus schematic), a chip-level place and route with the

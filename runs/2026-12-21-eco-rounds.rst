@@ -142,7 +142,20 @@ The third round was started, in a copy of the build folder, on the
 database of the second round at 50 ps, renamed to the third round's source
 (``eco_2.odb``). Its detailed route of 379 nets took 14 minutes and ended
 with 0 violations, and the final extraction read setup +20.0 ps at SS and
-hold +9.9 ps at FF.
+hold +9.9 ps at FF. The make signoff of that build folder then built the
+views, ran the own checks and the sign-off command:
+
+::
+
+  PASS  slack        36 of 36 items passed, 502 s
+  SIGNOFF OPEN laholm_tess (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+  make signoff: failed: check-clocks signoff-verdict
+
+Sign-off read setup +19.7 ps in ``func`` at SS (``vreq_slot[24]`` to
+``slot_bank[32]``), hold +9.9 ps at FF and +20.6 ps in ``shift`` at SS. The
+own clock check failed on the macro lead (81.5 ps at SS) and on the
+port-register window (33.1 ps against the plan's 30 ps). The scan shift
+and the four-state run passed.
 
 The second round at 50 ps ran in a copy of the build folder whose first
 round came from 79eedb4. Its content stamp of flow/eco.tcl was set by hand

@@ -415,14 +415,14 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-21-eco-rounds.rst
-   * - same, third ECO round at 50 ps, final database
+   * - same, third ECO round at 50 ps, final database, sign-off
      - 71ad0fd (third round onward)
-     - final database
-     - +20.0
+     - sign-off (SIGNOFF OPEN, 28 passed, record open)
+     - +19.7
      - 0
      - +9.9
      -
-     - 0 (router)
+     - 0 (sign-off)
      -
      - 2026-12-21-eco-rounds.rst
 

@@ -426,6 +426,10 @@ resizer's design area, cells and macros, in um2.
      -
      - 2026-12-21-eco-rounds.rst
 
+runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
+--record`` on the fourth run's final database after three ECO rounds
+(71ad0fd), and every later sign-off run compares its main figures with it.
+
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
 of the fourth full run's placed database and of its final database after
 the second ECO round (c6faa66), scaled to 1,000 pixels and 64 colours with

@@ -157,6 +157,15 @@ own clock check failed on the macro lead (81.5 ps at SS) and on the
 port-register window (33.1 ps against the plan's 30 ps). The scan shift
 and the four-state run passed.
 
+``signoff run --record`` on the same database wrote runs/signoff.csv
+(SIGNOFF FAIL only on the pending row of the record, which had nothing
+left under it). With the file committed and the row removed (0bf7ff2),
+a plain run and a release run on the same database both ended:
+
+::
+
+  SIGNOFF PASS laholm_tess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The second round at 50 ps ran in a copy of the build folder whose first
 round came from 79eedb4. Its content stamp of flow/eco.tcl was set by hand
 to the c6faa66 script, which differs from the 79eedb4 one only in taking

@@ -417,7 +417,7 @@ resizer's design area, cells and macros, in um2.
      - 2026-12-21-eco-rounds.rst
    * - same, third ECO round at 50 ps, final database, sign-off
      - 71ad0fd (third round onward)
-     - sign-off (SIGNOFF OPEN, 28 passed, record open)
+     - sign-off (SIGNOFF OPEN, 28 passed, record open; SIGNOFF PASS, also with --release, once runs/signoff.csv was recorded at 0bf7ff2)
      - +19.7
      - 0
      - +9.9

@@ -20,24 +20,28 @@ in the north-west, and the signal wiring on M2 to M7.
 
 ## Status
 
-**Not signed off.** RTL freeze: ad7db71; the read port's reset change of
-1fe418e came after it, with the first run's worst setup path as its reason.
+**SIGNOFF PASS on the fourth run's final database, but not yet from one
+uninterrupted `make signoff`, and two own clock checks fail.**
+
+RTL freeze: ad7db71; the read port's reset change of 1fe418e came after it, with the first run's worst setup path as its reason.
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
 The figures below come from the fourth full run. It was started at
 32bbffe with `make signoff THREADS=8` from a clean checkout, stopped after
 its first ECO stage, and taken on in its build folder with the ECO rounds
 of 79eedb4, c6faa66 and 71ad0fd (runs/2026-12-21-eco-rounds.rst). Sign-off
-on its final database after three ECO rounds (71ad0fd):
+on its final database after three ECO rounds (71ad0fd) passed every check
+but the run record. `signoff run --record` then wrote `runs/signoff.csv`
+from that database, and with it (0bf7ff2) both the plain and the release
+run passed:
 
-    SIGNOFF OPEN laholm_tess (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS laholm_tess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every timing, layout, power and verification check passed. The run record
-(`runs/signoff.csv`) was still to be written, and the own clock check
-failed on the macro clock lead and on the plan's 30 ps port-register
-window. No run of the current flow has been completed from an empty build
-folder without a stop, so the figures are not yet those of one
-uninterrupted `make signoff`.
+The own clock check fails on that database, on the macro clock lead and
+on the plan's 30 ps port-register window. No run of the current flow has
+been completed from an empty build folder without a stop, so these figures
+are not yet those of one uninterrupted `make signoff`, and release 1.0 is
+not tagged.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -89,12 +93,12 @@ Closed:
   tree the same at 5 and 6 threads.
 * Hand-off views and the pin check (`make handoff`), built in the third
   full run.
-* CI (`bash .ci/run`) passes with an empty home at 6cff9a1.
+* The run record: `runs/signoff.csv` from the fourth run's final database.
+* CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8 and
+  0bf7ff2.
 
 Open (each stands in `signoff/pending`):
 
-* The run record (`runs/signoff.csv`), which sign-off writes with
-  `--record` from a run whose other checks pass.
 * The plan's port-register window of 30 ps: 33.1 ps at SS (sign-off's own
   limit of 44.45 ps passes).
 * The macro clock lead: the clock-tree stage aims at 75 ps on placement
@@ -103,7 +107,7 @@ Open (each stands in `signoff/pending`):
   81.5 ps from 60.8 in the fourth), so the fourth run misses the own 35 to
   65 ps check. The two measurements put the placement target near 35 ps.
 * A full run of the current flow from an empty build folder without a
-  stop, and release 1.0 after it.
+  stop (about 5 hours on 8 threads), and release 1.0 after it.
 
 ## Building and testing
 

@@ -97,7 +97,7 @@ Closed:
 * CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8 and
   0bf7ff2.
 
-Open (each stands in `signoff/pending`):
+Open (the two own-check misses stand in `signoff/pending`):
 
 * The plan's port-register window of 30 ps: 33.1 ps at SS (sign-off's own
   limit of 44.45 ps passes).

@@ -597,11 +597,12 @@ earlier tap of the trunk, so that they lead the flops by about 50 ps at SS.
 The lead gives stage ``n+3`` time and costs stage ``n+2`` the same amount,
 which both budgets above include.
 
-The lead is tuned on placement parasitics, where the macro subtree's long
-wires read faster than they route. On the lane-fenced build a lead of
-60.8 ps at SS (34.7 ps at FF) on placement parasitics was 47.6 ps (21.3 ps)
-at global route, so the clock-tree stage aims at 75 ps and takes the port's
-own net as a tap where it needs to. For the same reason its hold repair
+The lead is tuned on placement parasitics, but the macro subtree's long
+wires stretch more than the register tree once routed. Extraction read the
+lead 14 and 21 ps larger than the clock-tree stage in two builds (49.9 to
+64.0 ps and 60.8 to 81.5 ps at SS), so the clock-tree stage aims at 35 ps
+and takes the port's own net as a tap where it needs to. Global route reads
+the macro pins' hold worse than placement does, so the stage's hold repair
 sees 25 ps of extra hold uncertainty at the macro clock pins, which pads the
 macro inputs before routing. That uncertainty is removed again after the
 repair, and no later stage or sign-off uses it.
@@ -615,7 +616,12 @@ FF with the lead and at most a cell or two on each input.
 
 Port registers stay within 30 ps of the mean clock arrival. The sign-off
 limit is the larger of 5% of the period (44 ps) and 30 ps, which leaves
-14 ps of margin. ``fabric_clk`` stays in the west corridor with the AHB slave.
+14 ps of margin. In one build no port register was more than 20.2 ps from
+the mean at the clock-tree stage, but once extracted the read request
+registers were 31.5 ps behind it, so that stage upsizes the leaf buffers of
+any port register more than 15 ps behind the mean.
+
+``fabric_clk`` stays in the west corridor with the AHB slave.
 
 
 Vt policy

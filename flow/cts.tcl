@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macro_lead 75.0 ;# ps at SS on placement parasitics, about 50 once routed
+set macro_lead 35.0 ;# ps at SS on placement parasitics, about 50 once routed
 set port_window 30.0 ;# ps, port registers around the mean arrival
 
 proc um {value} {
@@ -142,10 +142,10 @@ estimate_parasitics -placement
 
 # TAP FOR THE MACROS
 # Candidate taps are the nets of core_clk above any clock gate, the port's
-# own net included. The lead is set on placement parasitics, and global
-# route reads the macro subtree's long wires slower than the register tree.
-# One build led by 60.8 ps at SS here and by 47.6 ps at global route (34.7
-# and 21.3 ps at FF), so the target here is 25 ps above the plan's 50 ps.
+# own net included. The lead is set on placement parasitics. Extraction of
+# the routed block read it 14 and 21 ps larger than this estimate in two
+# builds (49.9 to 64.0 ps and 60.8 to 81.5 ps at SS), so the target here is
+# 15 ps below the plan's 50 ps.
 set candidates {}
 set nets [list [$block findNet core_clk]]
 while {[llength $nets]} {
@@ -284,6 +284,35 @@ foreach gate [$block getInsts] {
         estimate_parasitics -placement
         set flops [flop_means]
     }
+}
+
+# LATE PORT REGISTERS
+# Extraction stretches the register tree by about a quarter. In one build
+# no port register was more than 20.2 ps from the mean here, but the read
+# request registers ended 31.5 ps behind it once routed. Leaf buffers that
+# drive a port register more than 15 ps behind the mean are upsized, one
+# step a round.
+set larger [dict create BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+for {set round 0} {$round < 2} {incr round} {
+    set flops [flop_means]
+    set leaves {}
+    foreach pin [dict keys $port_pins] {
+        set times [clock_arrival_ps $pin core_clk]
+        if {![dict size $times] || [dict get $times ss] - [dict get $flops ss] <= 15.0} continue
+        set driver [[[get_db_iterm $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set leaves [[$driver getInst] getName] 1 }
+    }
+    set upsized 0
+    foreach name [dict keys $leaves] {
+        set leaf [$block findInst $name]
+        set master [[$leaf getMaster] getName]
+        if {![dict exists $larger $master]} continue
+        $leaf swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        incr upsized
+    }
+    puts "cts: $upsized of [dict size $leaves] leaf buffers behind late port registers upsized"
+    if {!$upsized} break
+    estimate_parasitics -placement
 }
 
 # DETAILED PLACEMENT OF THE TREE

@@ -91,9 +91,14 @@ proc unwired_nets {} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. That net's wire is destroyed as well and the
-# route run once more.
+# route run once more. The stopped run has already written its first
+# iteration's wires, violations included, over part of the die, and a later
+# run takes them as fixed: one build kept 3,344 violations through 64
+# iterations. So every net that the first run was given loses its wire
+# again too.
 proc eco_detailed_route {drc_report} {
     set block [ord::get_db_block]
+    set given [unwired_nets]
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]
@@ -112,8 +117,8 @@ proc eco_detailed_route {drc_report} {
         if {$attempt > 2 || ![dict size $nets]} {
             error "eco: detailed route failed: $message"
         }
-        puts "eco: detailed route stopped on [dict size $nets] nets without pin access, routing them again"
-        foreach net [dict values $nets] {
+        puts "eco: detailed route stopped on [dict size $nets] nets without pin access, routing them and the [llength $given] given nets again"
+        foreach net [concat $given [dict values $nets]] {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }

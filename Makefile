@@ -117,15 +117,27 @@ $(BUILD_DIR)/route.odb: $(call stamp,$(BUILD_DIR)/cts.odb flow/route.tcl $(STAGE
 $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef: $(BUILD_DIR)/%.spef: $(call stamp,$(BUILD_DIR)/%.odb flow/extract.tcl)
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log
 
-ECO_DEPS := flow/eco.tcl flow/eco_nets.tcl $(STAGE_DEPS)
+# Each round's detailed route runs in a session of its own, and again in a
+# new one, up to three times, when it stopped on a pin without access
+# (status 3 from flow/eco_route.tcl).
+ECO_DEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl $(STAGE_DEPS)
+eco_route = : > $(BUILD_DIR)/logs/$(1)_route.log; \
+	for attempt in 1 2 3; do \
+		ECO_STAGE=$(1) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(1)_route.log; \
+		status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	done; exit 1
+
 $(BUILD_DIR)/eco_1.odb: $(call stamp,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(ECO_DEPS))
 	ECO_SOURCE=route ECO_STAGE=eco_1 ECO_SETUP_MARGIN=15 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_1.log
+	$(call eco_route,eco_1)
 
 $(BUILD_DIR)/eco_2.odb: $(call stamp,$(BUILD_DIR)/eco_1.odb $(BUILD_DIR)/eco_1.spef $(ECO_DEPS))
 	ECO_SOURCE=eco_1 ECO_STAGE=eco_2 ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_2.log
+	$(call eco_route,eco_2)
 
 $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_DEPS))
 	ECO_SOURCE=eco_2 ECO_STAGE=eco ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+	$(call eco_route,eco)
 
 $(BUILD_DIR)/final.odb: $(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log

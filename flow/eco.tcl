@@ -91,19 +91,12 @@ puts "eco: [llength $changed_cells] cells changed, [llength $changed_nets] nets 
 
 # ROUTING
 # The incremental route ends with some overflow (GRT-0115), which the
-# detailed route clears. The database is kept after it because the detailed
-# route takes half an hour and can stop on a pin without access.
+# detailed route clears. Routing and fill change no estimate, so the round
+# is reported here, and the detailed route runs in a session of its own
+# (flow/eco_route.tcl).
 global_route -end_incremental -allow_congestion
 set rerouted [llength [unwired_nets]]
 puts "eco: $rerouted nets to route, [expr {$rerouted - $destroyed}] of them unwired by the incremental route"
-write_db $build_dir/${eco_stage}_global.odb
-set violations [eco_detailed_route $build_dir/reports/${eco_stage}_drc.rpt]
-
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-check_supply_pins
 
 # REPORT
 set report $build_dir/reports/$eco_stage.txt
@@ -119,7 +112,6 @@ puts $handle "nets_changed [llength $changed_nets]"
 puts $handle "nets_unwired_before_edits $unwired_before"
 puts $handle "nets_unwired_by_edits $unwired_by_edits"
 puts $handle "nets_rerouted $rerouted"
-puts $handle "router_violations $violations"
 puts $handle [format "route_setup_wns_ss_ps %.1f" $setup_route]
 puts $handle [format "route_hold_wns_ff_ps %.1f" $hold_route]
 puts $handle "route_slew_misses $slew_route"
@@ -127,15 +119,6 @@ close $handle
 report_checks -path_delay max -scenes ss -group_path_count 25 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -scenes ff -group_path_count 25 -endpoint_path_count 1 -format end >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-puts [exec head -11 $report]
+puts [exec head -13 $report]
 
-# VERDICT
-# A database with router markers or an unrouted net never reaches the
-# final stage.
-set problems {}
-if {$violations > 0} { lappend problems "$violations violations after detailed route" }
-foreach net [unwired_nets] { lappend problems "[$net getName] has no wire" }
-if {[llength $problems]} { write_db $build_dir/${eco_stage}_rejected.odb }
-fail_on eco $problems
-
-write_db $build_dir/$eco_stage.odb
+write_db $build_dir/${eco_stage}_global.odb

@@ -90,36 +90,36 @@ proc unwired_nets {} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net's wire is destroyed as well and the
-# route run once more. The stopped run has already written its first
-# iteration's wires, violations included, over part of the die, and a later
-# run takes them as fixed: one build kept 3,344 violations through 64
-# iterations. So every net that the first run was given loses its wire
-# again too.
-proc eco_detailed_route {drc_report} {
+# that the ECO did not touch. A second route in the same session keeps the
+# stopped one's state: in one build it had 3,344 violations where the first
+# had stopped, and kept them through 64 iterations. So the pin's net and
+# every net that the route was given lose their wires, the database is
+# written again, and the session exits with status 3, on which the Makefile
+# starts the route again in a new session.
+proc eco_detailed_route {drc_report database} {
     set block [ord::get_db_block]
     set given [unwired_nets]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return [detailed_route_num_drvs]
-        }
-        set nets [dict create]
-        foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} $log] {
-            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-            if {$inst eq "NULL"} continue
-            set pin [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-            dict set nets [[$pin getNet] getName] [$pin getNet]
-        }
-        if {$attempt > 2 || ![dict size $nets]} {
-            error "eco: detailed route failed: $message"
-        }
-        puts "eco: detailed route stopped on [dict size $nets] nets without pin access, routing them and the [llength $given] given nets again"
-        foreach net [concat $given [dict values $nets]] {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return [detailed_route_num_drvs]
     }
+    set nets [dict create]
+    foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} $log] {
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} continue
+        set pin [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        dict set nets [[$pin getNet] getName] [$pin getNet]
+    }
+    if {![dict size $nets]} {
+        error "eco: detailed route failed: $message"
+    }
+    puts "eco: detailed route stopped on [dict size $nets] nets without pin access, routing them and the [llength $given] given nets again in a new session"
+    foreach net [concat $given [dict values $nets]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    write_db $database
+    exit 3
 }

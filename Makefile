@@ -118,11 +118,11 @@ $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef: $(BUILD
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/logs/extract_$*.log
 
 # Each round's detailed route runs in a session of its own, and again in a
-# new one, up to three times, when it stopped on a pin without access
-# (status 3 from flow/eco_route.tcl).
+# new one, up to four times, when it stopped on a pin without access
+# (status 3 from flow/eco_route.tcl, which lists the pin's net).
 ECO_DEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl $(STAGE_DEPS)
-eco_route = : > $(BUILD_DIR)/logs/$(1)_route.log; \
-	for attempt in 1 2 3; do \
+eco_route = : > $(BUILD_DIR)/logs/$(1)_route.log; rm -f $(BUILD_DIR)/$(1)_no_access.txt; \
+	for attempt in 1 2 3 4; do \
 		ECO_STAGE=$(1) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(1)_route.log; \
 		status=$$?; [ $$status -eq 3 ] || exit $$status; \
 	done; exit 1

@@ -90,36 +90,35 @@ proc unwired_nets {} {
 }
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. A second route in the same session keeps the
-# stopped one's state: in one build it had 3,344 violations where the first
-# had stopped, and kept them through 64 iterations. So the pin's net and
-# every net that the route was given lose their wires, the database is
-# written again, and the session exits with status 3, on which the Makefile
-# starts the route again in a new session.
-proc eco_detailed_route {drc_report database} {
+# that the ECO did not touch. The stopped route has already written wires
+# with their first iteration's violations, and a route after it, in the
+# same session or from the database written then, kept 3,344 of them
+# through 64 iterations. So the pin's net is added to a list and the
+# session exits with status 3, on which the Makefile starts the route again
+# in a new session from the database as the round left it, with the wires
+# of the listed nets destroyed first.
+proc eco_detailed_route {drc_report no_access} {
     set block [ord::get_db_block]
-    set given [unwired_nets]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
         return [detailed_route_num_drvs]
     }
-    set nets [dict create]
+    set nets {}
     foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} $log] {
         set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
         if {$inst eq "NULL"} continue
         set pin [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        dict set nets [[$pin getNet] getName] [$pin getNet]
+        lappend nets [[$pin getNet] getName]
     }
-    if {![dict size $nets]} {
+    if {![llength $nets]} {
         error "eco: detailed route failed: $message"
     }
-    puts "eco: detailed route stopped on [dict size $nets] nets without pin access, routing them and the [llength $given] given nets again in a new session"
-    foreach net [concat $given [dict values $nets]] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    write_db $database
+    set handle [open $no_access a]
+    puts $handle [join [lsort -unique $nets] \n]
+    close $handle
+    puts "eco: detailed route stopped on [llength [lsort -unique $nets]] nets without pin access, routing again in a new session"
     exit 3
 }

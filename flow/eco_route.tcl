@@ -2,12 +2,26 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
 set eco_stage $::env(ECO_STAGE)
-set database $build_dir/${eco_stage}_global.odb
-load_design $database
+load_design $build_dir/${eco_stage}_global.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# NETS WITHOUT PIN ACCESS
+# Nets on which an earlier attempt of this round stopped lose their wires.
+set no_access $build_dir/${eco_stage}_no_access.txt
+if {[file exists $no_access]} {
+    set handle [open $no_access]
+    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: $name from $no_access is not a net" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: $name routed again"
+    }
+    close $handle
+}
 
 # DETAILED ROUTE
-set violations [eco_detailed_route $build_dir/reports/${eco_stage}_drc.rpt $database]
+set violations [eco_detailed_route $build_dir/reports/${eco_stage}_drc.rpt $no_access]
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

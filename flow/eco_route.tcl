@@ -8,16 +8,29 @@ set block [ord::get_db_block]
 
 # NETS WITHOUT PIN ACCESS
 # Nets on which an earlier attempt of this round stopped lose their wires.
+# Where that is not enough, the next attempt routes every signal net again
+# from the kept guides, because one round stopped twice on the same pin
+# with its net's wire destroyed.
 set no_access $build_dir/${eco_stage}_no_access.txt
 if {[file exists $no_access]} {
     set handle [open $no_access]
-    foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    foreach name [lsort -unique $names] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "eco: $name from $no_access is not a net" }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         puts "eco: $name routed again"
     }
-    close $handle
+    if {[llength $names] > [llength [lsort -unique $names]]} {
+        set count 0
+        foreach net [$block getNets] {
+            if {![signal_net $net] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+        puts "eco: every signal net routed again ($count wires destroyed)"
+    }
 }
 
 # DETAILED ROUTE

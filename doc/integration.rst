@@ -12,8 +12,11 @@ The behaviour at the ports and registers is specified in the Laholm-TESS
 interface specification. These notes cover what the chip must provide and
 what its users must keep to.
 
-Every figure below names the run that made it, and each table is refreshed
-from the release run.
+Every figure below names the run that made it. The block is not yet
+released, so these are the figures of the repeat run, whose database
+passes sign-off but misses the project's own clock check on the macro
+clock lead (81.5 ps at SS) and on the plan's 30 ps port-register window
+(33.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +24,15 @@ from the release run.
 
    * - Run
      - What it is
-   * - fourth run
-     - the sign-off report of the fourth full run's final database after
-       its second ECO round, in modes ``func`` and ``shift`` at SS, TT and
-       FF. The run was started from a clean checkout at 32bbffe and taken
-       on in its build folder from the ECO stage at c6faa66, with two ECO
-       rounds, the second at a 50 ps setup margin.
-   * - fourth views run
-     - ``make handoff`` on the final database of the fourth run, with the
+   * - repeat run
+     - the sign-off report of the repeat full run's final database after
+       its third ECO round, in modes ``func`` and ``shift`` at SS, TT and
+       FF. The run was started from a clean checkout at 7c32546 with an
+       empty build folder and ran ``make signoff THREADS=6`` once without a
+       stop, with three ECO rounds, the second and third at a 50 ps setup
+       margin.
+   * - repeat views run
+     - ``make handoff`` on the final database of the repeat run, with the
        comparison of each timing model against the block
 
 
@@ -129,42 +133,42 @@ clock pin, with the 5% derates.
      - Run
    * - ``core_clk``
      - SS
-     - 421.5
-     - 33.2 (44.5)
+     - 421.6
+     - 33.1 (44.5)
      - 284.8 / 421.4
-     - 270.5 / 442.5
-     - fourth run, fourth views run
+     - 270.6 / 442.4
+     - repeat run, repeat views run
    * - ``core_clk``
      - TT
      - 326.6
-     - 27.2 (44.5)
+     - 27.1 (44.5)
      - 227.9 / 336.9
-     - 216.5 / 353.8
-     - fourth run, fourth views run
+     - 216.5 / 353.7
+     - repeat run, repeat views run
    * - ``core_clk``
      - FF
-     - 272.9
-     - 23.6 (44.5)
-     - 194.6 / 287.2
+     - 273.0
+     - 23.5 (44.5)
+     - 194.7 / 287.2
      - 184.9 / 301.6
-     - fourth run, fourth views run
+     - repeat run, repeat views run
    * - ``fabric_clk``
      - SS
      - 71.6
      - 3.9 (100)
      - 56.7 / 67.6
      - 53.8 / 71.0
-     - fourth run, fourth views run
+     - repeat run, repeat views run
    * - ``fabric_clk``
      - FF
      - 43.4
      - 3.2 (100)
      - 35.2 / 43.2
      - 33.4 / 45.3
-     - fourth run, fourth views run
+     - repeat run, repeat views run
 
 The worst clock-pin slew at TT is 54.2 ps, against sign-off's limit of
-60 ps (fourth run).
+60 ps (repeat run).
 
 Port budgets count from the mean arrival of the named clock at the block's
 port registers. The chip tree must deliver ``core_clk`` to the block and to
@@ -246,15 +250,15 @@ tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
 data returns 4 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
-In the fourth run, sign-off found every output path within its budget in
-``func``. The worst output setup slack is 143.6 ps at SS (``patch_ready``)
-and the worst output hold slack 23.2 ps at FF (``index_data[63]``). Setup
-at SS misses by up to 7.4 ps on five slot registers of the read request,
-on paths from its ``pending[0]`` register, and that leaves the run's
-sign-off open. The worst hold slack of the whole block at SS, 23.1 ps, is
-between two lane registers. In ``shift``, hold is met at every corner, and
-the worst at SS is 20.3 ps on ``scan_in[6]``. The scan inputs therefore
-need no more than their budgets.
+In the repeat run, sign-off found every output path within its budget in
+``func``. The worst output setup slack is 143.4 ps at SS (``patch_ready``)
+and the worst output hold slack 23.5 ps at FF (``index_data[63]``). Setup
+at SS is met with 19.7 ps of slack on the worst path, which runs from
+``vreq_slot[24]`` to the read request's ``slot_bank[32]`` register. The
+worst hold slack of the whole block at SS, 23.0 ps, is between two lane
+registers. In ``shift``, hold is met at every corner, and the worst at SS
+is 20.6 ps on ``scan_in[6]``. The scan inputs therefore need no more than
+their budgets.
 
 
 Timing models against the block
@@ -283,39 +287,39 @@ in ps.
      - Run
    * - ``func``
      - SS
-     - -38.9 to -6.0
-     - -30.5 to -5.8
+     - -38.4 to -6.0
+     - -30.3 to -5.8
      - +0.2 to +2.3
      - +6.9 to +27.9
-     - fourth views run
+     - repeat views run
    * - ``func``
      - TT
-     - -29.5 to -4.2
+     - -29.4 to -4.2
      - -23.3 to -4.4
-     - +0.2 to +1.5
+     - +0.1 to +1.5
      - +4.6 to +18.9
-     - fourth views run
+     - repeat views run
    * - ``func``
      - FF
      - -24.4 to -3.3
      - -19.2 to -3.4
      - +0.1 to +1.1
      - +3.4 to +14.4
-     - fourth views run
+     - repeat views run
    * - ``shift``
      - SS
-     - -38.9 to -6.0
+     - -38.4 to -6.0
      - -34.2 to -5.8
      - +0.2 to +2.3
      - +6.9 to +27.9
-     - fourth views run
+     - repeat views run
    * - ``shift``
      - FF
      - -24.4 to -3.3
      - -23.0 to -3.4
      - +0.1 to +1.1
      - +3.4 to +14.4
-     - fourth views run
+     - repeat views run
 
 A few arcs in ``func``, block and model, in ps:
 
@@ -331,49 +335,49 @@ A few arcs in ``func``, block and model, in ps:
      - Run
    * - ``vreq_slot[10]`` setup
      - SS
-     - -3.6
-     - -40.8
+     - -3.9
+     - -41.0
      - -37.1
-     - fourth views run
+     - repeat views run
    * - ``vreq_slot[10]`` setup
      - FF
-     - -58.4
-     - -81.0
+     - -58.5
+     - -81.1
      - -22.6
-     - fourth views run
+     - repeat views run
    * - ``vrd_data[140]`` clock-to-output, late
      - SS
-     - 539.8
+     - 539.7
      - 540.2
      - +0.4
-     - fourth views run
+     - repeat views run
    * - ``vrd_data[140]`` clock-to-output, early
      - FF
      - 302.7
      - 310.6
      - +7.9
-     - fourth views run
+     - repeat views run
    * - ``core_clk`` insertion, min
      - SS
-     - 270.5
+     - 270.6
      - 284.8
      - +14.2
-     - fourth views run
+     - repeat views run
    * - ``core_clk`` insertion, max
      - SS
-     - 442.5
+     - 442.4
      - 421.4
      - -21.1
-     - fourth views run
+     - repeat views run
 
 The models are optimistic on every setup and hold check and on every early
 clock-to-output, and a late clock-to-output is at most 2.3 ps above the
-block's (fourth views run). The writer leaves the block's derates out of
+block's (repeat views run). The writer leaves the block's derates out of
 the models, and the chip's derates stretch the model's delay arcs but not
 its setup and hold checks. Each output also has one clock-to-output arc,
 which the chip then reads early and late by its derates alone. Where a chip
 timing closes on the models, it must keep at least these margins at the
-block's pins (SS, fourth views run):
+block's pins (SS, repeat views run):
 
 * 39 ps of setup and 31 ps of hold at the inputs
 * 35 ps of hold at ``scan_in`` in ``shift``
@@ -402,27 +406,27 @@ with both clocks at speed), in mW:
    * - register files (22 macros)
      - 55.4
      - 664
-     - fourth run
+     - repeat run
    * - clock tree
      - 11.6
      - 139
-     - fourth run
+     - repeat run
    * - registers
      - 16.0
      - 192
-     - fourth run
+     - repeat run
    * - combinational logic
      - 17.9
      - 215
-     - fourth run
+     - repeat run
    * - total
      - 100.8
      - 1,210
-     - fourth run
+     - repeat run
    * - leakage, within the total
      - 3.0
      - 35
-     - fourth run
+     - repeat run
 
 That is 144 mA per rail for one instance at 0.7 V, and 1.73 A for 12. The
 register-file figures rest on the power that the requirements give each
@@ -455,12 +459,12 @@ above.
      - 0.96% (6.75 mV)
      - (64.7, 68.9) um, at ``macro_clock_pair_buf_7``
      - 1.04% (7.25 mV)
-     - fourth run
+     - repeat run
    * - ``VSS``
      - 0.90% (6.31 mV)
      - (112.3, 68.6) um, at ``macro_clock_pair_buf_9``
      - 1.10% (7.69 mV)
-     - fourth run
+     - repeat run
 
 The block's grid takes about half of the limit on each rail, and the rest
 is left to the chip grid. These are estimates, because the register files'
@@ -490,12 +494,12 @@ pin along each edge.
      - 958
      - M5, M7
      - 0.254 um (on the track of each pin's layer)
-     - fourth views run
+     - repeat views run
    * - west
      - 107
      - M4, M6
      - 0.576 um
-     - fourth views run
+     - repeat views run
 
 The exact order is in the Laholm-TESS design plan, section Pin plan, and
 every pin's place and centre is in ``laholm_tess_pins.tsv``. ``make
@@ -512,7 +516,7 @@ The north and east edges abut other cluster blocks and carry no pins. The
 abstract obstructs the whole outline on M1 to M7, where the block routes its
 signals, and the block's own M8 straps (22 for each rail, 1.6 um wide,
 running east to west, with the two rails alternating 2.7 um apart), as the
-abstract of the fourth views run holds them. M9 carries only the supply
+abstract of the repeat views run holds them. M9 carries only the supply
 pins.
 
 The chip may run only power over the block, and only on M9, because the
@@ -570,16 +574,16 @@ functional use. Shift runs at 100 MHz.
    * - 0 to 6
      - ``core_clk``
      - 1,378 each
-     - fourth run, scan shift on the final database
+     - repeat run, scan shift on the final database
    * - 7
      - ``fabric_clk``
      - 88
-     - fourth run, scan shift on the final database
+     - repeat run, scan shift on the final database
 
 No chain crosses a clock domain, so no lock-up latch is needed. The chains
 hold 9,734 flops, and a full load takes 1,378 shift cycles, 13.8 us at
-100 MHz. In the fourth run, ``shift`` timing at SS has 397 ps of setup
-slack and 20.3 ps of hold slack (see Port budgets).
+100 MHz. In the repeat run, ``shift`` timing at SS has 397 ps of setup
+slack and 20.6 ps of hold slack (see Port budgets).
 
 
 What the chip and its users must do
@@ -603,7 +607,7 @@ What the chip and its users must do
 What was run on the views
 =========================
 
-In the fourth views run, each model was read back with the abstract in a
+In the repeat views run, each model was read back with the abstract in a
 wrapper netlist, linked and timed, and every arc was compared with the
 block as above. The resolved SDCs were checked to source nothing, and the
 pin table was checked against the order and the abstract.
@@ -616,7 +620,7 @@ worst hold of 15.8 ps against sign-off's 18.4 ps. The hold difference was
 not traced.
 The resolved SDC's reference register is picked for SS and FF together,
 where sign-off picks one for each corner alone, and that moves input hold
-by a few ps. This read has not been repeated on the fourth run.
+by a few ps. This read was not repeated on the repeat run's database.
 
 Not yet run on the views: a chip-level read of the physical netlist against
 the GDS (layout versus schematic), a chip-level place and route with the

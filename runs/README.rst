@@ -425,15 +425,54 @@ resizer's design area, cells and macros, in um2.
      - 0 (sign-off)
      -
      - 2026-12-21-eco-rounds.rst
+   * - repeat run, make signoff THREADS=6 from a clean checkout, uninterrupted, final database
+     - 7c32546
+     - sign-off (SIGNOFF PASS, 28 passed, lock not applicable in the clone; make signoff failed on check-clocks)
+     - +20.0 (flow)
+     - 0
+     - +9.9
+     - 0 / 0
+     - 0 (router)
+     - 16,354 (sign-off's cells and macros)
+     - 2026-12-21-fifth-full-run.rst
+   * - fifth full run, clock tree (placement parasitics)
+     - b3fbf18
+     - clock tree
+     - +2.4
+     - 0
+     - +3.9
+     -
+     - not run
+     - 16,199
+     - 2026-12-21-fifth-full-run.rst
+   * - same, route stage (global route; extracted detailed route)
+     - b3fbf18
+     - detailed route
+     - +5.3; -67.3 extracted
+     - 0
+     - -16.2; -22.0 extracted
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-21-fifth-full-run.rst
+   * - same, first ECO round (three attempts at the route's stops on pins without access)
+     - b3fbf18, 4f7b4ca, 9dfb6db, fd966f6
+     - first ECO round, detailed route failed (3,344 violations; then DRT-1231 on the same pin)
+     - +5.3 (round's estimate)
+     - 0
+     - -3.1 (round's estimate)
+     -
+     - 3,344 (router)
+     -
+     - 2026-12-21-fifth-full-run.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the fourth run's final database after three ECO rounds
 (71ad0fd), and every later sign-off run compares its main figures with it.
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
-of the fourth full run's placed database and of its final database after
-the second ECO round (c6faa66), scaled to 1,000 pixels and 64 colours with
-ImageMagick's ``convert``.
+of the repeat run's placed and final databases (7c32546), scaled to 1,000
+pixels and 64 colours with ImageMagick's ``convert``.
 
 Surviving mutants
 =================

@@ -1,0 +1,252 @@
+=================================================
+Fifth full run: macro lead and port-register tree
+=================================================
+
+The fourth run failed the own clock check twice: the macro clock pins led
+the registers by 81.5 ps at SS (check 35 to 65 ps) and the read request
+registers sat 33.1 ps from the mean arrival (plan 30 ps). Two clean runs
+were started side by side from fresh clones with empty build folders:
+
+* the repeat run, ``make signoff THREADS=6`` at 7c32546, the fourth run's
+  flow unchanged;
+* the fifth run, ``make signoff THREADS=8`` at b3fbf18, with the changes
+  below.
+
+Clock-tree changes (b3fbf18)
+============================
+
+Extraction read the macro lead 14 and 21 ps larger than the clock-tree
+stage in the third and fourth runs (49.9 to 64.0 ps, 60.8 to 81.5 ps), so
+the stage's target on placement parasitics went from 75 to 35 ps. The
+stage also upsizes the leaf buffers of any port register more than 15 ps
+behind the mean (BUFx8 to BUFx12, BUFx12 to BUFx16f, two rounds).
+
+A trial of the new clock-tree stage on the fourth run's placement gave the
+same figures as the fifth run's own clock-tree stage:
+
+::
+
+  cts: macros tapped on clkbuf_0_core_clk_regs/Y (clknet_0_core_clk_regs) with BUFx16f_ASAP7_75t_L, subtree 178.48480616457843 ps
+  cts: 8 of 8 leaf buffers behind late port registers upsized
+  cts: 10 of 10 leaf buffers behind late port registers upsized
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage (placement parasitics)
+     - fourth run and repeat run
+     - fifth run
+   * - macro lead SS / FF, ps
+     - 60.8 / 34.7
+     - 33.5 / 21.6
+   * - port registers from the mean at SS, ps
+     - -2.7 to +20.2
+     - -2.7 to +18.3
+   * - setup / hold after repair, ps
+     - -0.4 / +4.0
+     - +2.4 / +3.9
+   * - cells
+     - 71,802
+     - 73,333
+
+Repeat run
+==========
+
+The repeat run gave the fourth run's figures at every stage, at 6 threads
+where the fourth run used 8 (and 7 for its third round): clock tree
+-0.4 / +4.0 ps, global route +0.5 / -17.7 ps, extracted route stage
+-39.9 / -20.7 ps, rounds of 2,224, 1,694 and 379 rerouted nets with 0
+violations, and a final database identical to the fourth run's after
+three rounds (flow +20.0 / +9.9 ps, 74,821 cells, 886 SLVT). It took
+4 h 13 min. Every own check passed but the clock check:
+
+::
+
+  FAIL macro clock lead, 35 to 65 ps at SS, positive at FF
+       ss lead 81.5 ps outside 35 to 65 ps
+  FAIL 1527 port registers within 30 ps of their clock's mean at SS and FF, worst 33.1 ps
+  scan-shift: PASS, 8 chains of 1378/1378/1378/1378/1378/1378/1378/88 flops (9734 in all) shifted 2884 cycles with no X (378 s)
+  SIGNOFF PASS laholm_tess: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  make signoff: failed: check-clocks
+
+The record check passed against runs/signoff.csv. The lock comparison was
+not applicable because the clone had no locked limits beside it; it passes
+from the main checkout and in CI.
+
+Route stage of the fifth run
+============================
+
+Global route after repair read +5.3 ps setup and -16.2 ps hold with no
+overflow, and detailed route ended with 0 violations. On the extraction
+the macro lead reads 49.6 ps at SS and 36.8 ps at FF, inside the own
+check's window, but setup reads -67.3 ps and hold -22.0 ps (the fourth
+run: -39.9 and -20.7 ps). The worst paths run from the request stage's
+``pending`` register to the bank addresses, through an AND3x1 that drives
+23.8 fF at a 303 ps slew:
+
+::
+
+  u_vertex_ring.u_bank_6.u_macro/raddr_in[2] (fakeregfile_128x64) 1187.21 1254.49  -67.27 (VIOLATED)
+  u_write_xbar.bank_write_data[212]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1214.85 1268.37  -53.52 (VIOLATED)
+  u_index_ring.index_data[12]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1217.99 1271.28  -53.29 (VIOLATED)
+
+The smaller lead leaves the macro inputs less hold. The clock-tree stage's
+hold repair found 2,238 endpoints and inserted 5,750 hold buffers, against
+1,954 and 4,206 in the fourth run. The worst address path above carries
+no hold buffer, and its loss is the unbuffered 23.8 fF net, which the
+first ECO round's slew repair buffers (-37.6 ps after it).
+
+Port registers after extraction
+===============================
+
+The own clock check on the fifth run's extracted route-stage database:
+
+::
+
+  PASS macro clock lead, 35 to 65 ps at SS, positive at FF
+  FAIL 1527 port registers within 30 ps of their clock's mean at SS and FF, worst 41.1 ps
+
+The leaf upsizing did not help, because the clock-tree stage sees too
+little of the spread. Signed offsets from the mean at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - earliest
+     - latest
+     - read request registers
+   * - repeat run, clock tree (placement)
+     - -2.7
+     - +20.2
+     - +10.9 to +17.7
+   * - repeat run, route stage (extracted)
+     - -26.4 (index ring output)
+     - +32.5
+     - +25.6 to +32.5
+   * - fifth run, clock tree (placement)
+     - -2.7
+     - +18.3
+     - +10.8 to +16.4
+   * - fifth run, route stage (extracted)
+     - -25.2 (index ring output)
+     - +41.1
+     - +33.5 to +41.1
+
+Extraction moves the register mean from 342.6 to 414.3 ps (fifth run) and
+421.7 ps (repeat run). The read request registers hang at the ninth level
+of the register tree, whose lower nets zigzag through the port band (at
+x 160 to 175 um the levels go from y 26.5 down to 8.9 and back to 22.4 um).
+The index ring's output registers hang on their gate's three-level tree
+and come early.
+
+Scaling the clock wires' resistance and capacitance in the placement
+estimate on the fifth run's clock-tree database does not reproduce this.
+Factors that bring the mean to the extracted 414 to 436 ps widen the spread
+only to -10.5 to +23.0 ps and leave the lead near 33 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock wire R, C factors
+     - register mean at SS, ps
+     - macro lead, ps
+     - port registers, ps
+   * - 1, 1 (the flow)
+     - 342.6
+     - 33.5
+     - -2.7 to +18.3
+   * - 2, 1
+     - 390.2
+     - 32.0
+     - -7.0 to +20.8
+   * - 1.5, 1.5
+     - 433.6
+     - 34.9
+     - -10.3 to +22.0
+   * - 2, 1.3
+     - 436.3
+     - 32.8
+     - -10.5 to +23.0
+   * - 3, 1
+     - 439.5
+     - 31.4
+     - -9.8 to +25.5
+
+So the spread comes from how the clock nets route in the port band, not
+from the wire RC that the estimate uses. No balancing on placement
+parasitics can see it, and the port-register window needs the clock
+balanced on routed parasitics.
+
+First ECO round of the fifth run
+================================
+
+The first round's detailed route stopped twice on pins without an access
+point (DRT-1231), first on ``u_read_port.u_request.skid_valid[15]/SE`` and
+then on ``u_vertex_ring.u_bank_3.u_macro/rdata_out[5]``. Each time the
+round destroyed the wire of the pin's net and routed again, but the second
+run began with no violations and had 3,344 at 30%, the point where the
+first run had stopped, and the third run kept exactly 3,344 through 64
+iterations:
+
+::
+
+  [ERROR DRT-1231] Pin u_read_port.u_request.skid_valid\[15\]$_DFFE_PP_/SE does not have access point
+  eco: detailed route stopped on 1 nets without pin access, routing them again
+  ...
+      Completing 30% with 3344 violations.
+  [ERROR DRT-1231] Pin u_vertex_ring.u_bank_3.u_macro/rdata_out[5] does not have access point
+  ...
+  [INFO DRT-0199]   Number of violations = 3344.
+  eco: 3344 violations after detailed route
+  make: *** [Makefile:122: build/flow/eco_1.odb] Error 1
+
+Two readings of the cause were tried on the fifth run's first round, each
+taken on in its build folder:
+
+* 4f7b4ca destroyed the wires of every net given to the route before the
+  second attempt in the same session. The route stopped on the same two
+  pins and again had 3,344 violations at 30%.
+* 9dfb6db ran the route in a session of its own, wrote the database with
+  those wires destroyed after a stop, and routed again in a new session.
+  The second session again had 3,344 violations at 30%.
+
+So a stopped route leaves its first iteration's wires in the database,
+beyond the nets that it was given, and no later route in that database
+removes them. Since fd966f6 a new attempt starts in a new session from the
+round's own database as the incremental route left it (``eco_1_global.odb``
+and so on, never written again), with the wires of the nets listed by the
+earlier stops destroyed first; the Makefile allows four attempts.
+
+Taken on again from its first ECO round at fd966f6, the fifth run's second
+attempt began clean, routed ``net2652`` (the flop's scan-enable net) again,
+and stopped on the same pin:
+
+::
+
+  eco: detailed route stopped on 1 nets without pin access, routing again in a new session
+  eco: net2652 routed again
+  [ERROR DRT-1231] Pin u_read_port.u_request.skid_valid\[15\]$_DFFE_PP_/SE does not have access point
+
+So the pin itself has lost its access, not its net's wire. The flop did not
+move, but the round's legalization put a new hold buffer (``hold10973``,
+BUFx2) in the row under it at x 158.22 to 158.49 um, under the flop's left
+end (x 158.38), with five more new hold buffers within 2 um. The router
+keeps the access points that it computed for unchanged cells in the route
+stage, and we expect that the one for this pin is now blocked by the new
+neighbour. This was not confirmed, and the run was stopped there.
+
+What is open
+============
+
+* The ECO stage needs pin access after its legalization: either new cells
+  kept clear of the pins of cells that they abut, or the router's access
+  points computed again around the changed cells. ``signoff help closing``
+  reports that destroying every wire and routing from the kept guides
+  served on another ASAP7 block; here that would take a full detailed
+  route (about 50 minutes) for each round.
+* The port-register window needs the clock balanced on routed parasitics
+  (the extracted offsets above), and the fifth run's flow has not reached a
+  final database.
+* The repeat run shows that the fourth run's flow reproduces its figures
+  exactly from a clean checkout at a different thread count.

@@ -13,62 +13,65 @@ chip carries 12 copies.
 
 ![Routed layout](runs/final.png)
 
-The picture shows the final database of the fourth full run after its
-second ECO round: the 16 vertex banks in mirrored pairs above the
-crossbar band on the south edge, the index ring and the stacked patch queue
-in the north-west, and the signal wiring on M2 to M7.
+The picture shows the final database of the repeat run (7c32546): the 16
+vertex banks in mirrored pairs above the crossbar band on the south edge,
+the index ring and the stacked patch queue in the north-west, and the
+signal wiring on M2 to M7.
 
 ## Status
 
-**SIGNOFF PASS on the fourth run's final database, but not yet from one
-uninterrupted `make signoff`, and two own clock checks fail.**
+**SIGNOFF PASS from one uninterrupted `make signoff` from a clean checkout
+(7c32546), but the own clock check fails on that database, so the design is
+not signed off and release 1.0 is not tagged.**
 
 RTL freeze: ad7db71; the read port's reset change of 1fe418e came after it, with the first run's worst setup path as its reason.
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
-The figures below come from the fourth full run. It was started at
-32bbffe with `make signoff THREADS=8` from a clean checkout, stopped after
-its first ECO stage, and taken on in its build folder with the ECO rounds
-of 79eedb4, c6faa66 and 71ad0fd (runs/2026-12-21-eco-rounds.rst). Sign-off
-on its final database after three ECO rounds (71ad0fd) passed every check
-but the run record. `signoff run --record` then wrote `runs/signoff.csv`
-from that database, and with it (0bf7ff2) both the plain and the release
-run passed:
+The figures below come from the repeat run: `make signoff THREADS=6` in a
+fresh clone at 7c32546 with an empty build folder, run once without a stop
+(runs/2026-12-21-fifth-full-run.rst). Its final database is the same as
+the fourth run's after three ECO rounds, figure for figure, at 6 threads
+where the fourth run used 8 and 7. The sign-off command ended:
 
-    SIGNOFF PASS laholm_tess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS laholm_tess: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The own clock check fails on that database, on the macro clock lead and
-on the plan's 30 ps port-register window. No run of the current flow has
-been completed from an empty build folder without a stop, so these figures
-are not yet those of one uninterrupted `make signoff`, and release 1.0 is
-not tagged.
+The clone had no locked limits beside it, so the lock comparison had
+nothing to compare there; it passes in CI and from this checkout. Every own
+script passed but the clock check, which fails on the macro clock lead
+(81.5 ps at SS) and on the plan's 30 ps port-register window (33.1 ps), so
+`make signoff` ended with `failed: check-clocks`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | fourth run, sign-off at 71ad0fd |
-| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL; every bench run, the latency run included, passes on the synthesized and final netlists (gatesim 24 of 24) | fourth run, sign-off at 71ad0fd |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | fourth run, sign-off at 71ad0fd |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | fourth run, sign-off at 71ad0fd |
-| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | fourth run, sign-off at 71ad0fd |
-| cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 74,821 placed in the final database | fourth run, sign-off at 71ad0fd |
-| setup, every mode and corner | no negative slack | +19.7 ps in `func` at SS (`vreq_slot[24]` to a request decode register) | fourth run, sign-off at 71ad0fd |
-| hold, every mode and corner | no negative slack | +9.9 ps in `func` at FF, +20.6 ps in `shift` at SS | fourth run, sign-off at 71ad0fd |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.1 ps at SS, within its limit; the plan's 30 ps missed (own clock check) | fourth run, sign-off at 71ad0fd |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 64.0 and 42.2 ps in the third run | fourth run, 71ad0fd; third run, 736f2aa |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | fourth run, sign-off at 71ad0fd |
-| SLVT share | at most 25% | 886 of 74,821 cells (1.2%) | fourth run, 71ad0fd |
-| static IR drop | at most 2% per rail | VDD 0.96% (6.75 mV), VSS 0.90% (6.31 mV) | fourth run, sign-off at 71ad0fd |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; every ECO round's detailed route ends with 0 violations | fourth run, sign-off at 71ad0fd |
-| crossings, structure, equivalence | pass | pass | fourth run, sign-off at 71ad0fd |
-| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | fourth run, sign-off at 71ad0fd |
-| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,884 cycles with no X | fourth run, 71ad0fd |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | fourth run, 71ad0fd |
-| power at TT, sustained workload | (estimate) | 100.8 mW, 55.4 mW of it in the register files | fourth run, sign-off at 71ad0fd |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | repeat run, 7c32546 |
+| read latency, farthest bank | at most 6 cycles | 4 cycles (`bench_max_read_latency_cycles`) on the RTL, and 4 cycles (`FIGURE read_latency_cycles`) in each `banks` run on the synthesized and final netlists | repeat run, 7c32546 |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | repeat run, 7c32546 |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | repeat run, 7c32546 |
+| line and branch coverage | 90% | 99.5% of lines, 99.1% of branches | repeat run, 7c32546 |
+| cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 74,821 placed in the final database | repeat run, 7c32546 |
+| setup, every mode and corner | no negative slack | +19.7 ps in `func` at SS (`vreq_slot[24]` to a request decode register) | repeat run, 7c32546 |
+| hold, every mode and corner | no negative slack | +9.9 ps in `func` at FF, +20.6 ps in `shift` at SS | repeat run, 7c32546 |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.1 ps at SS, within its limit; the plan's 30 ps missed (own clock check) | repeat run, 7c32546 |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 49.6 and 36.8 ps on the fifth run's extracted route stage (b3fbf18), whose final database was not reached | repeat run, 7c32546; fifth run, b3fbf18 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | repeat run, 7c32546 |
+| SLVT share | at most 25% | 886 of 74,821 cells (1.2%) | repeat run, 7c32546 |
+| static IR drop | at most 2% per rail | VDD 0.96% (6.75 mV), VSS 0.90% (6.31 mV) | repeat run, 7c32546 |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; every ECO round's detailed route ends with 0 violations | repeat run, 7c32546 |
+| crossings, structure, equivalence | pass | pass | repeat run, 7c32546 |
+| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | repeat run, 7c32546 |
+| scan shift through every chain | every chain shifts | pass: 7 chains of 1,378 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,884 cycles with no X | repeat run, 7c32546 |
+| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | repeat run, 7c32546 |
+| power at TT, sustained workload | (estimate) | 100.8 mW, 55.4 mW of it in the register files | repeat run, 7c32546 |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.2% at floorplan | frozen at ad7db71 |
 
-The integration notes and the pictures come from the same run's final
-database after its second ECO round (c6faa66), whose sign-off left setup
-open at -7.4 ps on 5 endpoints.
+The integration notes and the pictures come from the same run.
+
+The flow at this commit differs from 7c32546 in the clock-tree stage
+(b3fbf18: macro lead target 35 ps, leaf buffers of late port registers
+upsized) and in the ECO stage's detailed route (fd966f6, bbd6c49: a
+session of its own, new attempts after a stop on a pin without access).
+Its one run, the fifth, stopped in its first ECO round, so no final
+database of this flow exists yet.
 
 Closed:
 
@@ -81,33 +84,39 @@ Closed:
   6,681 buffers to 485 and 332
   (runs/2026-12-21-lane-logic-and-macro-clock.rst).
 * Setup and hold in every mode and corner pass sign-off after three ECO
-  rounds, each on the extraction of the database before it (fourth run,
-  71ad0fd). Every round routes its changes with 0 violations and leaves
-  no net open.
-* Static IR drop, slew, capacitance and port buffers pass sign-off on the
-  third and fourth runs' final databases.
+  rounds, each on the extraction of the database before it, in one
+  uninterrupted run (repeat run, 7c32546).
+* Static IR drop, slew, capacitance and port buffers pass sign-off.
 * Synthesis keeps the RTL's register names, and sign-off's rtl check
   passes.
-* Repeatability: placement gave the same figures at 5, 6 and 8 threads
-  (design area 15,521 um2, WNS -8.10 ps, TNS -45.16 ps), and the clock
-  tree the same at 5 and 6 threads.
-* Hand-off views and the pin check (`make handoff`), built in the third
-  full run.
-* The run record: `runs/signoff.csv` from the fourth run's final database.
-* CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8 and
-  0bf7ff2.
+* Repeatability: the repeat run at 6 threads gave the fourth run's final
+  database figure for figure; placement and the clock tree gave the same
+  figures at 5, 6 and 8 threads.
+* Hand-off views and the pin check (`make handoff`), built in the repeat
+  run.
+* The run record: `runs/signoff.csv`, which the repeat run matched.
+* CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8,
+  0bf7ff2 and b3fbf18.
 
 Open (the two own-check misses stand in `signoff/pending`):
 
-* The plan's port-register window of 30 ps: 33.1 ps at SS (sign-off's own
-  limit of 44.45 ps passes).
-* The macro clock lead: the clock-tree stage aims at 75 ps on placement
-  parasitics from a global-route reading, but extraction reads the lead
-  larger than placement, not smaller (64.0 ps from 49.9 in the third run,
-  81.5 ps from 60.8 in the fourth), so the fourth run misses the own 35 to
-  65 ps check. The two measurements put the placement target near 35 ps.
-* A full run of the current flow from an empty build folder without a
-  stop (about 5 hours on 8 threads), and release 1.0 after it.
+* The plan's port-register window of 30 ps: 33.1 ps at SS in the repeat
+  run (sign-off's own limit of 44.45 ps passes), 41.1 ps on the fifth
+  run's extracted route stage. Extraction spreads the port registers from
+  -3 to +20 ps around the mean on placement parasitics to -26 to +41 ps.
+  None of the uniform scalings of the clock wires' RC that were tried in
+  the placement estimate (up to 3 times the resistance, 1.5 times the
+  capacitance) shows that spread, so the clock-tree stage cannot balance
+  it, and it needs balancing on routed parasitics.
+* The macro clock lead: 81.5 ps at 7c32546. The target of b3fbf18 reads
+  49.6 ps on the extracted route stage, but that flow has no final
+  database yet.
+* The ECO stage's detailed route stops on a pin without access
+  (`skid_valid[15]/SE`) in the fifth run's first round, next to new hold
+  buffers. Three changes to the retry did not clear it; the last one
+  (routing every net again from the kept guides) was not run to the end.
+* A full uninterrupted run of the current flow with every own check
+  passing, and release 1.0 after it.
 
 ## Building and testing
 

@@ -8,9 +8,8 @@ set block [ord::get_db_block]
 
 # NETS WITHOUT PIN ACCESS
 # Nets on which an earlier attempt of this round stopped lose their wires.
-# Where that is not enough, the next attempt routes every signal net again
-# from the kept guides, because one round stopped twice on the same pin
-# with its net's wire destroyed.
+# Once an attempt stops again on a listed net, the next one routes every
+# signal net again from the kept guides.
 set no_access $build_dir/${eco_stage}_no_access.txt
 if {[file exists $no_access]} {
     set handle [open $no_access]

@@ -201,7 +201,7 @@ iterations:
   eco: 3344 violations after detailed route
   make: *** [Makefile:122: build/flow/eco_1.odb] Error 1
 
-Two readings of the cause were tried on the fifth run's first round, each
+Three changes to the retry were tried on the fifth run's first round, each
 taken on in its build folder:
 
 * 4f7b4ca destroyed the wires of every net given to the route before the
@@ -210,41 +210,58 @@ taken on in its build folder:
 * 9dfb6db ran the route in a session of its own, wrote the database with
   those wires destroyed after a stop, and routed again in a new session.
   The second session again had 3,344 violations at 30%.
+* fd966f6 starts each new attempt in a new session from the round's own
+  database as the incremental route left it (``eco_1_global.odb``, never
+  written again), with the wires of the nets listed by the earlier stops
+  destroyed first. That run was stopped early in its second attempt, on a
+  misreading of its log, so it decided nothing.
 
-So a stopped route leaves its first iteration's wires in the database,
-beyond the nets that it was given, and no later route in that database
-removes them. Since fd966f6 a new attempt starts in a new session from the
-round's own database as the incremental route left it (``eco_1_global.odb``
-and so on, never written again), with the wires of the nets listed by the
-earlier stops destroyed first; the Makefile allows four attempts.
-
-Taken on again from its first ECO round at fd966f6, the fifth run's second
-attempt began clean, routed ``net2652`` (the flop's scan-enable net) again,
-and stopped on the same pin:
+With fd966f6 and bbd6c49 (which routes every signal net again from the
+kept guides once an attempt stops again on a listed net), the round ran
+again from its repair. The first attempt stopped on the scan-enable pin as
+before. The second, in a new session from the round's own database with
+only ``net2652`` (that pin's net) unwired, got past that pin but again had
+3,344 violations at 30% and stopped on the macro pin:
 
 ::
 
-  eco: detailed route stopped on 1 nets without pin access, routing again in a new session
   eco: net2652 routed again
-  [ERROR DRT-1231] Pin u_read_port.u_request.skid_valid\[15\]$_DFFE_PP_/SE does not have access point
+      Completing 20% with 0 violations.
+      Completing 30% with 3344 violations.
+  [ERROR DRT-1231] Pin u_vertex_ring.u_bank_3.u_macro/rdata_out[5] does not have access point
 
-So the pin itself has lost its access, not its net's wire. The flop did not
-move, but the round's legalization put a new hold buffer (``hold10973``,
-BUFx2) in the row under it at x 158.22 to 158.49 um, under the flop's left
-end (x 158.38), with five more new hold buffers within 2 um. The router
-keeps the access points that it computed for unchanged cells in the route
-stage, and we expect that the one for this pin is now blocked by the new
-neighbour. This was not confirmed, and the run was stopped there.
+So the 3,344 violations are not the stopped route's own wires, which is
+what the first two changes assumed: they come in any session once
+``net2652`` is unwired while the macro pin's net still has its wire. The
+third attempt, in a new session from the round's own database with both
+nets unwired, routed clean in 18 minutes:
+
+::
+
+  eco: net2652 routed again
+  eco: u_read_port.u_bank_data_3.read_data\[5\] routed again
+  [INFO DRT-0199]   Number of violations = 11117.
+  [INFO DRT-0199]   Number of violations = 1352.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+
+The retry of fd966f6 is thus what served, and the escalation of bbd6c49
+was not needed. The fifth run went on from there in its build folder.
+
+The scan-enable pin's flop did not move, but the round's legalization put
+a new hold buffer (``hold10973``, BUFx2) in the row under it at x 158.22 to
+158.49 um, under the flop's left end (x 158.38), with five more new hold
+buffers within 2 um. We expect that the router's access point for that
+pin is now blocked by the new neighbour. This was not confirmed.
 
 What is open
 ============
 
-* The ECO stage needs pin access after its legalization: either new cells
-  kept clear of the pins of cells that they abut, or the router's access
-  points computed again around the changed cells. ``signoff help closing``
-  reports that destroying every wire and routing from the kept guides
-  served on another ASAP7 block; here that would take a full detailed
-  route (about 50 minutes) for each round.
+* Pin access after the ECO's legalization: the retry of fd966f6 costs
+  two short failed attempts (about 5 minutes each) in a round that meets
+  it. Keeping new cells clear of the pins that they abut would avoid the
+  stops. The escalation of bbd6c49 (every wire routed again from the kept
+  guides) has not run.
 * The port-register window needs the clock balanced on routed parasitics
   (the extracted offsets above), and the fifth run's flow has not reached a
   final database.

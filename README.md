@@ -70,7 +70,7 @@ The flow at this commit differs from 7c32546 in the clock-tree stage
 (b3fbf18: macro lead target 35 ps, leaf buffers of late port registers
 upsized) and in the ECO stage's detailed route (fd966f6, bbd6c49: a
 session of its own, new attempts after a stop on a pin without access).
-Its one run, the fifth, stopped in its first ECO round, so no final
+Its one run, the fifth, stopped in its first ECO round, and no final
 database of this flow exists yet.
 
 Closed:
@@ -111,10 +111,13 @@ Open (the two own-check misses stand in `signoff/pending`):
 * The macro clock lead: 81.5 ps at 7c32546. The target of b3fbf18 reads
   49.6 ps on the extracted route stage, but that flow has no final
   database yet.
-* The ECO stage's detailed route stops on a pin without access
-  (`skid_valid[15]/SE`) in the fifth run's first round, next to new hold
-  buffers. Three changes to the retry did not clear it; the last one
-  (routing every net again from the kept guides) was not run to the end.
+* The ECO stage's detailed route stopped on pins without access in the
+  fifth run's first round (`skid_valid[15]/SE` next to new hold buffers,
+  then a bank's `rdata_out[5]`). Since fd966f6 each new attempt starts in
+  a new session from the round's own database with those nets unwired,
+  and the fifth run's first round then routed clean on its third attempt.
+  The fifth run is being taken on from there in its build folder, so it
+  will not count as an uninterrupted run.
 * A full uninterrupted run of the current flow with every own check
   passing, and release 1.0 after it.
 

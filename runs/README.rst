@@ -455,14 +455,24 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-21-fifth-full-run.rst
-   * - same, first ECO round (three attempts at the route's stops on pins without access)
-     - b3fbf18, 4f7b4ca, 9dfb6db, fd966f6
-     - first ECO round, detailed route failed (3,344 violations; then DRT-1231 on the same pin)
+   * - same, first ECO round, retries of the route after stops on pins without access
+     - b3fbf18, 4f7b4ca, 9dfb6db
+     - first ECO round, detailed route failed
      - +5.3 (round's estimate)
      - 0
      - -3.1 (round's estimate)
      -
      - 3,344 (router)
+     -
+     - 2026-12-21-fifth-full-run.rst
+   * - same, first ECO round, retry from the round's own database (taken on in the build folder)
+     - bbd6c49 (ECO onward)
+     - first ECO round, routed on the third attempt
+     - +5.3 (round's estimate)
+     - 0
+     - -3.1 (round's estimate)
+     -
+     - 0 (router)
      -
      - 2026-12-21-fifth-full-run.rst
 

@@ -36,7 +36,9 @@ where the fourth run used 8 and 7. The sign-off command ended:
     SIGNOFF PASS laholm_tess: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The clone had no locked limits beside it, so the lock comparison had
-nothing to compare there; it passes in CI and from this checkout. Every own
+nothing to compare there; it passes in CI and from this checkout. A
+release run (`signoff run --release`) on the same database also ended
+with SIGNOFF PASS, 28 passed. Every own
 script passed but the clock check, which fails on the macro clock lead
 (81.5 ps at SS) and on the plan's 30 ps port-register window (33.1 ps), so
 `make signoff` ended with `failed: check-clocks`.
@@ -96,7 +98,7 @@ Closed:
   run.
 * The run record: `runs/signoff.csv`, which the repeat run matched.
 * CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8,
-  0bf7ff2 and b3fbf18.
+  0bf7ff2, b3fbf18 and 7a5174e.
 
 Open (the two own-check misses stand in `signoff/pending`):
 

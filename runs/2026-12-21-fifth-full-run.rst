@@ -71,7 +71,8 @@ three rounds (flow +20.0 / +9.9 ps, 74,821 cells, 886 SLVT). It took
 
 The record check passed against runs/signoff.csv. The lock comparison was
 not applicable because the clone had no locked limits beside it; it passes
-from the main checkout and in CI.
+from the main checkout and in CI. ``signoff run --release`` on the same
+database ended with ``SIGNOFF PASS laholm_tess: 28 passed``.
 
 Route stage of the fifth run
 ============================

@@ -255,6 +255,63 @@ a new hold buffer (``hold10973``, BUFx2) in the row under it at x 158.22 to
 buffers within 2 um. We expect that the router's access point for that
 pin is now blocked by the new neighbour. This was not confirmed.
 
+Later ECO rounds of the fifth run
+=================================
+
+Taken on in its build folder at bbd6c49, the fifth run's rounds went on
+without another stop on a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extracted start, setup / hold, ps
+     - margin
+     - cells changed
+     - nets routed
+     - end, estimate setup / hold, ps
+   * - 1
+     - -67.3 / -22.0
+     - 15 ps
+     - 1,377
+     - 2,716
+     - +5.3 / -3.1
+   * - 2
+     - -34.3 / -0.7
+     - 50 ps
+     - 708
+     - 1,479
+     - +50.1 / +10.0
+   * - 3
+     - -54.5 / +9.8
+     - 50 ps
+     - 160
+     - 433
+     - +50.2 / +10.0
+
+The second round made setup worse once routed. Its worst path starts at
+``vreq_slot[11]``, whose stem carries four hold buffers ahead of the
+decode (about 100 ps at SS), and then a repair buffer of the round drives
+38 fF at a 253 ps slew:
+
+::
+
+  Startpoint: vreq_slot[11] (input port clocked by core_clk)
+  Endpoint: u_read_port.u_request.same_bank[33]$_DFFE_PP_
+       1    1.38   12.05   24.56  852.44 v hold5114/Y (BUFx2_ASAP7_75t_L)
+       1    0.63    9.10   22.26  874.70 v hold3967/Y (BUFx2_ASAP7_75t_L)
+       1    1.81   13.99   24.22  898.92 v input152/Y (BUFx2_ASAP7_75t_L)
+       1    1.14   11.05   24.50  923.42 v hold3968/Y (BUFx2_ASAP7_75t_L)
+       3    2.93   18.69   27.82  951.24 v hold11270/Y (BUFx2_ASAP7_75t_L)
+       6   38.06  252.70   82.83 1085.48 ^ rebuffer12011/Y (BUFx2_ASAP7_75t_L)
+       1    0.70   21.26  153.07 1238.55 v _089297_/Y (XNOR2x2_ASAP7_75t_L)
+                                -54.51   slack (VIOLATED)
+
+The hold buffers are there because the read request registers capture
+late: the input's minimum delay counts from the mean arrival, and these
+registers sit 33 to 41 ps behind it once extracted. So the port-register
+spread costs setup at the read request inputs as well as the own check.
+
 What is open
 ============
 

@@ -312,6 +312,30 @@ late: the input's minimum delay counts from the mean arrival, and these
 registers sit 33 to 41 ps behind it once extracted. So the port-register
 spread costs setup at the read request inputs as well as the own check.
 
+The final database of the fifth run, on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repeat run (7c32546)
+     - fifth run (b3fbf18 clock tree, taken on at bbd6c49)
+   * - setup WNS / TNS at SS, ps
+     - +20.0 / 0
+     - -33.7 / -147.2
+   * - hold at FF, ps
+     - +9.9
+     - +9.9
+   * - cells, SLVT
+     - 74,821, 886
+     - 76,650, 688
+   * - macro lead SS / FF, ps (own check)
+     - 81.5 / 50.0 (fail)
+     - 46.9 / 34.8 (pass)
+   * - worst port register from the mean, ps (own check)
+     - 33.1 (fail)
+     - 41.3 (fail)
+
 What is open
 ============
 
@@ -321,7 +345,9 @@ What is open
   stops. The escalation of bbd6c49 (every wire routed again from the kept
   guides) has not run.
 * The port-register window needs the clock balanced on routed parasitics
-  (the extracted offsets above), and the fifth run's flow has not reached a
-  final database.
+  (the extracted offsets above). With the smaller macro lead the fifth
+  run's final database misses setup on the read request inputs, whose
+  hold buffers follow from the same late registers, so both are one
+  problem.
 * The repeat run shows that the fourth run's flow reproduces its figures
   exactly from a clean checkout at a different thread count.

@@ -54,7 +54,7 @@ script passed but the clock check, which fails on the macro clock lead
 | setup, every mode and corner | no negative slack | +19.7 ps in `func` at SS (`vreq_slot[24]` to a request decode register) | repeat run, 7c32546 |
 | hold, every mode and corner | no negative slack | +9.9 ps in `func` at FF, +20.6 ps in `shift` at SS | repeat run, 7c32546 |
 | port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.1 ps at SS, within its limit; the plan's 30 ps missed (own clock check) | repeat run, 7c32546 |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 49.6 and 36.8 ps on the fifth run's extracted route stage (b3fbf18), whose final database was not reached | repeat run, 7c32546; fifth run, b3fbf18 |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 46.9 and 34.8 ps on the fifth run's final database (b3fbf18 clock tree), which misses setup | repeat run, 7c32546; fifth run, b3fbf18 to bbd6c49 |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | repeat run, 7c32546 |
 | SLVT share | at most 25% | 886 of 74,821 cells (1.2%) | repeat run, 7c32546 |
 | static IR drop | at most 2% per rail | VDD 0.96% (6.75 mV), VSS 0.90% (6.31 mV) | repeat run, 7c32546 |
@@ -72,8 +72,10 @@ The flow at this commit differs from 7c32546 in the clock-tree stage
 (b3fbf18: macro lead target 35 ps, leaf buffers of late port registers
 upsized) and in the ECO stage's detailed route (fd966f6, bbd6c49: a
 session of its own, new attempts after a stop on a pin without access).
-Its one run, the fifth, stopped in its first ECO round, and no final
-database of this flow exists yet.
+Its one run, the fifth, stopped in its first ECO round and was taken on
+from there in its build folder (bbd6c49). Its final database passes the
+macro lead check (46.9 ps at SS) but misses setup by 33.7 ps (TNS
+-147 ps) on the flow's extraction, and its port registers reach 41.3 ps.
 
 Closed:
 
@@ -103,23 +105,24 @@ Closed:
 Open (the two own-check misses stand in `signoff/pending`):
 
 * The plan's port-register window of 30 ps: 33.1 ps at SS in the repeat
-  run (sign-off's own limit of 44.45 ps passes), 41.1 ps on the fifth
-  run's extracted route stage. Extraction spreads the port registers from
+  run (sign-off's own limit of 44.45 ps passes), 41.3 ps on the fifth
+  run's final database. Extraction spreads the port registers from
   -3 to +20 ps around the mean on placement parasitics to -26 to +41 ps.
   None of the uniform scalings of the clock wires' RC that were tried in
   the placement estimate (up to 3 times the resistance, 1.5 times the
   capacitance) shows that spread, so the clock-tree stage cannot balance
   it, and it needs balancing on routed parasitics.
-* The macro clock lead: 81.5 ps at 7c32546. The target of b3fbf18 reads
-  49.6 ps on the extracted route stage, but that flow has no final
-  database yet.
+* The macro clock lead: 81.5 ps at 7c32546. The target of b3fbf18 gives
+  46.9 ps at SS and 34.8 ps at FF on the fifth run's final database, but
+  that database misses setup by 33.7 ps, on read request inputs whose
+  stems carry hold buffers because their registers capture late.
 * The ECO stage's detailed route stopped on pins without access in the
   fifth run's first round (`skid_valid[15]/SE` next to new hold buffers,
   then a bank's `rdata_out[5]`). Since fd966f6 each new attempt starts in
   a new session from the round's own database with those nets unwired,
   and the fifth run's first round then routed clean on its third attempt.
-  The fifth run is being taken on from there in its build folder, so it
-  will not count as an uninterrupted run.
+  The fifth run was taken on from there in its build folder, so it does
+  not count as an uninterrupted run.
 * A full uninterrupted run of the current flow with every own check
   passing, and release 1.0 after it.
 

@@ -336,6 +336,23 @@ The final database of the fifth run, on the flow's extraction:
      - 33.1 (fail)
      - 41.3 (fail)
 
+The fifth run's ``make signoff`` then built the views, ran the own checks
+and the sign-off command on that database:
+
+::
+
+  FAIL 1527 port registers within 30 ps of their clock's mean at SS and FF, worst 41.3 ps
+  FAIL  slack        35 of 36 items passed, 308 s
+          fail setup/func/SS: -0.047865 ns (at least 0), vreq_slot[11] to u_read_port.u_request.same_bank[33]$_DFFE_PP_/D; 5 of 21410 endpoints miss, by 0.2182 ns in all
+  FAIL  record       16 of 17 items passed, 0 s
+          fail setup_slack_ns: -0.047865, recorded as 0.019652 (within 0.0178)
+  SIGNOFF FAIL laholm_tess (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  make signoff: failed: check-clocks signoff signoff-verdict
+
+Sign-off reads the five ``same_bank`` endpoints 14 ps worse than the
+flow's final timing (-47.9 against -33.7 ps). Hold (+9.95 ps), IR drop,
+DRC, LVS and the rest passed.
+
 What is open
 ============
 

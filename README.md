@@ -75,7 +75,8 @@ session of its own, new attempts after a stop on a pin without access).
 Its one run, the fifth, stopped in its first ECO round and was taken on
 from there in its build folder (bbd6c49). Its final database passes the
 macro lead check (46.9 ps at SS) but misses setup by 33.7 ps (TNS
--147 ps) on the flow's extraction, and its port registers reach 41.3 ps.
+-147 ps) on the flow's extraction and by 47.9 ps on 5 endpoints in
+sign-off (SIGNOFF FAIL, 26 passed), and its port registers reach 41.3 ps.
 
 Closed:
 

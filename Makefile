@@ -120,7 +120,7 @@ $(BUILD_DIR)/route.spef $(BUILD_DIR)/eco_1.spef $(BUILD_DIR)/eco_2.spef: $(BUILD
 # Each round's detailed route runs in a session of its own, and again in a
 # new one, up to four times, when it stopped on a pin without access
 # (status 3 from flow/eco_route.tcl, which lists the pin's net).
-ECO_DEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl $(STAGE_DEPS)
+ECO_DEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/port_clocks.tcl flow/clock_report.tcl $(STAGE_DEPS)
 eco_route = : > $(BUILD_DIR)/logs/$(1)_route.log; rm -f $(BUILD_DIR)/$(1)_no_access.txt; \
 	for attempt in 1 2 3 4; do \
 		ECO_STAGE=$(1) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/$(1)_route.log; \

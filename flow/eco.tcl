@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_nets.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 # ROUNDS
 # Each round edits the database that the one before left and reads that
 # database's extraction. Round 1 starts from the route stage.
@@ -37,6 +39,15 @@ puts [format "eco: routed database, setup %.1f ps, hold %.1f ps, %d slew misses"
 # STATE BEFORE THE EDITS
 set cells [cell_states]
 set pins [net_pins]
+
+# PORT REGISTER CLOCKS
+# Before the repair, so that it times the port paths on the new arrivals.
+# 20 ps leaves room for the new leaf nets' extraction inside the 30 ps window.
+set port_clock_buffers [balance_port_clocks 20.0 $eco_stage]
+set port_offsets [port_register_offsets]
+set port_early [tcl::mathfunc::min {*}[lmap {pin offsets} $port_offsets { lindex $offsets 0 }]]
+set port_late [tcl::mathfunc::max {*}[lmap {pin offsets} $port_offsets { lindex $offsets 1 }]]
+puts [format "eco: %d port clock buffers, port registers %.1f to %.1f ps from the mean" [llength $port_clock_buffers] $port_early $port_late]
 
 # SLEW AND CAPACITANCE
 # Extraction reads the long BUFx2 nets far slower than the estimates that
@@ -107,6 +118,8 @@ puts $handle [format "setup_tns_ss_ps %.1f" [sta::time_sta_ui [sta::total_negati
 puts $handle [format "hold_wns_ff_ps %.1f" [worst_slack ff min]]
 puts $handle [format "slvt_cells %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 puts $handle "slew_misses [slew_misses]"
+puts $handle "port_clock_buffers [llength $port_clock_buffers]"
+puts $handle [format "port_registers_ps %.1f %.1f" $port_early $port_late]
 puts $handle "cells_changed [llength $changed_cells]"
 puts $handle "nets_changed [llength $changed_nets]"
 puts $handle "nets_unwired_before_edits $unwired_before"

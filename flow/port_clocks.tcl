@@ -35,6 +35,24 @@ proc estimate_nets {nets} {
     }
 }
 
+# Sizes a clock buffer for the least distance of its registers from the
+# mean, and leaves it at that size.
+proc best_master {buffer nets pins} {
+    set best {}
+    foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_nets $nets
+        lassign [group_offsets $pins] early late
+        set worst [expr {max(abs($early), abs($late))}]
+        if {![llength $best] || $worst < [lindex $best 0]} {
+            set best [list $worst $master $early $late]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_nets $nets
+    return $best
+}
+
 proc group_offsets {pins} {
     set means [lindex [register_arrivals_ps core_clk] 1]
     set early 1e9
@@ -72,6 +90,7 @@ proc balance_port_clocks {limit prefix} {
         if {$early < -$limit} { dict lappend early_groups $net $pin }
     }
     set added {}
+    set higher {}
     set index 0
 
     # Late groups
@@ -116,34 +135,35 @@ proc balance_port_clocks {limit prefix} {
 
         # The parent net is taken when it brings the group inside the limit,
         # so that the upper nets of the tree gain as few loads as possible.
-        # Twenty new loads on one net of the fifth level slowed its whole
-        # subtree by 25 ps in one trial.
-        set best {}
-        foreach source $sources {
-            if {[llength $best] && [lindex $best 0] <= $limit} break
-            set input [$buffer findITerm A]
-            if {[$input getNet] ne "NULL"} { $input disconnect }
-            $input connect $source
-            foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
-                $buffer swapMaster [[ord::get_db] findMaster $master]
-                estimate_nets [list $source $net $leaf_net]
-                lassign [group_offsets $pins] early late
-                set worst [expr {max(abs($early), abs($late))}]
-                if {![llength $best] || $worst < [lindex $best 0]} {
-                    set best [list $worst $source $master $early $late]
-                }
-            }
-        }
-        lassign $best worst source master early late
+        # Other groups go one level higher and are sized once all of them
+        # hang there, because their new loads slow that net. Twenty groups
+        # sized one at a time on one net of the fifth level slowed it by
+        # 20 ps in one trial.
         set input [$buffer findITerm A]
-        $input disconnect
-        $input connect $source
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_nets [concat $sources [list $net $leaf_net]]
+        if {[$input getNet] eq "NULL"} { $input connect $parent_net }
+        lassign [best_master $buffer [list $parent_net $net $leaf_net] $pins] worst master early late
+        if {$worst <= $limit || [llength $sources] == 1} {
+            puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, %s on %s" \
+                [llength $pins] $net_name $before_early $before_late $early $late $master [$parent_net getName]]
+        } else {
+            set source [lindex $sources 1]
+            $input disconnect
+            $input connect $source
+            $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+            lappend higher [list $buffer $net $pins $source $parent_net $net_name $before_early $before_late]
+        }
+        if {$buffer ne $leaf} { lappend added $buffer }
+        incr index
+    }
+    foreach group $higher {
+        lassign $group buffer net pins source parent_net net_name before_early before_late
+        estimate_nets [list $source $parent_net $net]
+    }
+    foreach group $higher {
+        lassign $group buffer net pins source parent_net net_name before_early before_late
+        lassign [best_master $buffer [list $source $net] $pins] worst master early late
         puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, %s on %s" \
             [llength $pins] $net_name $before_early $before_late $early $late $master [$source getName]]
-        lappend added $buffer
-        incr index
     }
 
     # Early groups

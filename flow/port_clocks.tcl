@@ -111,7 +111,12 @@ proc balance_port_clocks {limit prefix} {
         set points {}
         foreach pin $pins { lappend points [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] }
         lassign [centroid $points] x y
+        # Moves made for other groups change this one's arrivals too.
         lassign [group_offsets $pins] before_early before_late
+        if {max(abs($before_early), abs($before_late)) <= $limit} {
+            puts [format "eco: %d port registers of %s now at %.1f..%.1f ps, left" [llength $pins] $net_name $before_early $before_late]
+            continue
+        }
 
         # A leaf whose loads are all late moves up itself, or else the late
         # registers get a new leaf.
@@ -169,6 +174,10 @@ proc balance_port_clocks {limit prefix} {
     # Early groups
     dict for {net_name pins} $early_groups {
         lassign [group_offsets $pins] before_early before_late
+        if {max(abs($before_early), abs($before_late)) <= $limit} {
+            puts [format "eco: %d port registers of %s now at %.1f..%.1f ps, left" [llength $pins] $net_name $before_early $before_late]
+            continue
+        }
         set loads [lmap pin $pins { get_pins $pin }]
         set points {}
         foreach pin $pins { lappend points [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] }

@@ -37,9 +37,9 @@ proc estimate_nets {nets} {
 
 # Sizes a clock buffer for the least distance of its registers from the
 # mean, and leaves it at that size.
-proc best_master {buffer nets pins} {
+proc best_master {buffer nets pins {masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}}} {
     set best {}
-    foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    foreach master $masters {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         estimate_nets $nets
         lassign [group_offsets $pins] early late
@@ -53,8 +53,10 @@ proc best_master {buffer nets pins} {
     return $best
 }
 
+# The register mean moves by less than a ps with one group's move, so it
+# is measured once for each step of the balancing.
 proc group_offsets {pins} {
-    set means [lindex [register_arrivals_ps core_clk] 1]
+    set means $::port_clock_means
     set early 1e9
     set late -1e9
     foreach pin $pins {
@@ -92,6 +94,7 @@ proc balance_port_clocks {limit prefix} {
     set added {}
     set higher {}
     set index 0
+    set ::port_clock_means [lindex [register_arrivals_ps core_clk] 1]
 
     # Late groups
     dict for {net_name pins} $late_groups {
@@ -141,9 +144,7 @@ proc balance_port_clocks {limit prefix} {
         # The parent net is taken when it brings the group inside the limit,
         # so that the upper nets of the tree gain as few loads as possible.
         # Other groups go one level higher and are sized once all of them
-        # hang there, because their new loads slow that net. Twenty groups
-        # sized one at a time on one net of the fifth level slowed it by
-        # 20 ps in one trial.
+        # hang there.
         set input [$buffer findITerm A]
         if {[$input getNet] eq "NULL"} { $input connect $parent_net }
         lassign [best_master $buffer [list $parent_net $net $leaf_net] $pins] worst master early late
@@ -155,40 +156,107 @@ proc balance_port_clocks {limit prefix} {
             $input disconnect
             $input connect $source
             $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-            lappend higher [list $buffer $net $pins $source $parent_net $net_name $before_early $before_late]
+            lappend higher [list $buffer $net $pins $source $parent_net $net_name $before_early $before_late $worst $master]
         }
         if {$buffer ne $leaf} { lappend added $buffer }
         incr index
     }
-    foreach group $higher {
-        lassign $group buffer net pins source parent_net net_name before_early before_late
-        estimate_nets [list $source $parent_net $net]
-    }
-    foreach group $higher {
-        lassign $group buffer net pins source parent_net net_name before_early before_late
-        lassign [best_master $buffer [list $source $net] $pins] worst master early late
-        puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, %s on %s" \
-            [llength $pins] $net_name $before_early $before_late $early $late $master [$source getName]]
+    # Copies of the upper buffers
+    # The groups that go one level higher hang on a copy of that level's
+    # buffer, fed from the same net, so that the upper net keeps its load.
+    # Twenty-seven groups hung on one fifth-level net itself slowed it by
+    # about 20 ps in one trial, its own subtree included.
+    set by_source {}
+    foreach group $higher { dict lappend by_source [[lindex $group 3] getName] $group }
+    dict for {source_name groups} $by_source {
+        set source [$block findNet $source_name]
+        set upper [[$source getFirstOutput] getInst]
+        set above [[$upper findITerm A] getNet]
+        set all_pins [concat {*}[lmap group $groups { lindex $group 2 }]]
+        set nets [list $source]
+        foreach group $groups { lappend nets [lindex $group 4] [lindex $group 1] }
+        if {[string match BUF* [[$upper getMaster] getName]] && $above ne "NULL"} {
+            lassign [centroid [lmap group $groups { pin_xy [[lindex $group 0] findITerm A] }]] x y
+            set copy_net [odb::dbNet_create $block ${prefix}_port_clock_net_$index]
+            $copy_net setSigType CLOCK
+            set copy [odb::dbInst_create $block [$upper getMaster] ${prefix}_port_clock_buf_$index]
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $above
+            [$copy findITerm Y] connect $copy_net
+            foreach group $groups {
+                set input [[lindex $group 0] findITerm A]
+                $input disconnect
+                $input connect $copy_net
+            }
+            lappend nets $above $copy_net
+            estimate_nets $nets
+            set ::port_clock_means [lindex [register_arrivals_ps core_clk] 1]
+            lassign [best_master $copy [list $above $copy_net] $all_pins {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] worst master early late
+            puts [format "eco: %d groups under a copy of %s, %s, %.1f..%.1f ps" [llength $groups] [$upper getName] $master $early $late]
+            lappend added $copy
+            incr index
+            set source $copy_net
+        } else {
+            estimate_nets $nets
+        }
+        # A group that ends farther from the mean than on its parent net
+        # goes back there.
+        foreach group $groups {
+            lassign $group buffer net pins old_source parent_net net_name before_early before_late parent_worst parent_master
+            lassign [best_master $buffer [list $source $net] $pins] worst master early late
+            if {$worst > $parent_worst} {
+                set input [$buffer findITerm A]
+                $input disconnect
+                $input connect $parent_net
+                $buffer swapMaster [[ord::get_db] findMaster $parent_master]
+                estimate_nets [list $source $parent_net $net]
+                lassign [group_offsets $pins] early late
+                set master $parent_master
+                set source_name [$parent_net getName]
+            } else {
+                set source_name [$source getName]
+            }
+            puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, %s on %s" \
+                [llength $pins] $net_name $before_early $before_late $early $late $master $source_name]
+        }
+        if {[info exists copy] && [llength [$copy_net getITerms]] == 1} {
+            puts "eco: copy of [$upper getName] left with no loads, removed"
+            set added [lsearch -all -inline -not -exact $added $copy]
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $copy_net
+            estimate_nets [list $above]
+        }
+        unset -nocomplain copy
     }
 
     # Early groups
+    set ::port_clock_means [lindex [register_arrivals_ps core_clk] 1]
     dict for {net_name pins} $early_groups {
         lassign [group_offsets $pins] before_early before_late
         if {max(abs($before_early), abs($before_late)) <= $limit} {
             puts [format "eco: %d port registers of %s now at %.1f..%.1f ps, left" [llength $pins] $net_name $before_early $before_late]
             continue
         }
-        set loads [lmap pin $pins { get_pins $pin }]
         set points {}
         foreach pin $pins { lappend points [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] }
         lassign [centroid $points] x y
-        insert_buffer -net $net_name -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
-            -location [list $x $y] -buffer_name ${prefix}_port_clock_delay_$index -net_name ${prefix}_port_clock_delay_net_$index
-        set buffer [$block findInst ${prefix}_port_clock_delay_$index]
-        estimate_nets [list [$block findNet $net_name] [[$buffer findITerm Y] getNet]]
-        lassign [group_offsets $pins] early late
-        puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, delay buffer" \
-            [llength $pins] $net_name $before_early $before_late $early $late]
+        set leaf_net [$block findNet $net_name]
+        set net [odb::dbNet_create $block ${prefix}_port_clock_net_$index]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${prefix}_port_clock_buf_$index]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $leaf_net
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [best_master $buffer [list $leaf_net $net] $pins {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}] worst master early late
+        puts [format "eco: %d port registers of %s from %.1f..%.1f to %.1f..%.1f ps, delay buffer %s" \
+            [llength $pins] $net_name $before_early $before_late $early $late $master]
         lappend added $buffer
         incr index
     }

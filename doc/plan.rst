@@ -616,10 +616,25 @@ FF with the lead and at most a cell or two on each input.
 
 Port registers stay within 30 ps of the mean clock arrival. The sign-off
 limit is the larger of 5% of the period (44 ps) and 30 ps, which leaves
-14 ps of margin. In one build no port register was more than 20.2 ps from
-the mean at the clock-tree stage, but once extracted the read request
-registers were 31.5 ps behind it, so that stage upsizes the leaf buffers of
-any port register more than 15 ps behind the mean.
+14 ps of margin. The clock-tree stage balances them on placement
+parasitics, and upsizes the leaf buffers of any port register more than
+15 ps behind the mean. That is not enough. In two builds no port register
+was more than 20.2 ps from the mean at the clock-tree stage, but extraction
+of the routed block spread them to -26 to +41 ps, with the read request
+registers late and the index ring's output registers early. No uniform
+scaling of the clock wires' resistance and capacitance in the placement
+estimate shows that spread.
+
+Each ECO round therefore balances the port registers again on the
+extraction of the routed database, before its repair. The late port
+registers of a leaf net move to a leaf buffer on the net above their leaf,
+sized to bring them nearest the mean. A leaf whose loads are all late moves
+up itself. Where that does not bring them within 20 ps, they go one level
+higher, onto a copy of that level's buffer fed from the same net, because
+some 27 new leaves on one fifth-level net slowed its whole subtree by about
+20 ps. Early port registers get a delay buffer under their leaf. The round
+acts only on registers more than 20 ps from the mean, which leaves 10 ps
+for the extraction of the new leaf nets.
 
 ``fabric_clk`` stays in the west corridor with the AHB slave.
 

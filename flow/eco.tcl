@@ -44,6 +44,16 @@ set pins [net_pins]
 # Before the repair, so that it times the port paths on the new arrivals.
 # 20 ps leaves room for the new leaf nets' extraction inside the 30 ps window.
 set port_clock_buffers [balance_port_clocks 20.0 $eco_stage]
+
+# The step's estimates of single nets leave the estimator in a state that
+# the resizer refuses (EST-0104), so the parasitics are made again as above.
+# New nets keep the placement estimate, and old nets with other pins now get
+# it again over their old extraction.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/$source_stage.spef
+}
+estimate_nets [lmap net [changed_nets $pins [changed_cells $cells]] { expr {[dict exists $pins [$net getName]] ? $net : [continue]} }]
 set port_offsets [port_register_offsets]
 set port_early [tcl::mathfunc::min {*}[lmap {pin offsets} $port_offsets { lindex $offsets 0 }]]
 set port_late [tcl::mathfunc::max {*}[lmap {pin offsets} $port_offsets { lindex $offsets 1 }]]

@@ -475,6 +475,36 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-21-fifth-full-run.rst
+   * - ECO rounds of b75d310 taken on from the fifth run's route stage (trial), final database
+     - b75d310 (ECO onward)
+     - final database, own clock check (both clock checks pass)
+     - -38.1
+     - -474.6
+     - +8.3
+     -
+     - 0 (router)
+     -
+     - 2026-12-22-sixth-full-run.rst
+   * - sixth full run, make signoff THREADS=8 from a clean checkout, route stage (global route; extracted detailed route)
+     - b75d310
+     - detailed route
+     - +2.6; -36.3 extracted
+     - 0
+     - -26.7; -24.5 extracted
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-22-sixth-full-run.rst
+   * - same, final database after three ECO rounds
+     - b75d310
+     - sign-off (SIGNOFF FAIL, 26 passed; failed: slack, electrical, record; make signoff failed on check-clocks)
+     - -437.9 (flow)
+     - -15,122.8
+     - -1.2
+     -
+     - 0 (router)
+     -
+     - 2026-12-22-sixth-full-run.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the fourth run's final database after three ECO rounds

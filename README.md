@@ -21,8 +21,9 @@ signal wiring on M2 to M7.
 ## Status
 
 **SIGNOFF PASS from one uninterrupted `make signoff` from a clean checkout
-(7c32546), but the own clock check fails on that database, so the design is
-not signed off and release 1.0 is not tagged.**
+(7c32546), but the own clock check fails on that database, and the clean
+run of the head flow (b75d310) fails sign-off on setup. The design is not
+signed off and release 1.0 is not tagged.**
 
 RTL freeze: ad7db71; the read port's reset change of 1fe418e came after it, with the first run's worst setup path as its reason.
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
@@ -53,8 +54,8 @@ script passed but the clock check, which fails on the macro clock lead
 | cells | about 50,000 (estimate) | 64,280 synthesized at LANES = 6, 74,821 placed in the final database | repeat run, 7c32546 |
 | setup, every mode and corner | no negative slack | +19.7 ps in `func` at SS (`vreq_slot[24]` to a request decode register) | repeat run, 7c32546 |
 | hold, every mode and corner | no negative slack | +9.9 ps in `func` at FF, +20.6 ps in `shift` at SS | repeat run, 7c32546 |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.1 ps at SS, within its limit; the plan's 30 ps missed (own clock check) | repeat run, 7c32546 |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 46.9 and 34.8 ps on the fifth run's final database (b3fbf18 clock tree), which misses setup | repeat run, 7c32546; fifth run, b3fbf18 to bbd6c49 |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | sign-off 33.1 ps at SS, within its limit; the plan's 30 ps missed (own clock check); 32.4 ps in the sixth run, 29.1 ps in a trial of its ECO rounds, both of which miss setup | repeat run, 7c32546; sixth run, b75d310 |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps) | 81.5 ps at SS, 50.0 ps at FF (missed); 43.0 and 30.9 ps in the sixth run (b3fbf18 clock tree), which misses setup | repeat run, 7c32546; sixth run, b75d310 |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | repeat run, 7c32546 |
 | SLVT share | at most 25% | 886 of 74,821 cells (1.2%) | repeat run, 7c32546 |
 | static IR drop | at most 2% per rail | VDD 0.96% (6.75 mV), VSS 0.90% (6.31 mV) | repeat run, 7c32546 |
@@ -70,13 +71,23 @@ The integration notes and the pictures come from the same run.
 
 The flow at this commit differs from 7c32546 in the clock-tree stage
 (b3fbf18: macro lead target 35 ps, leaf buffers of late port registers
-upsized) and in the ECO stage's detailed route (fd966f6, bbd6c49: a
-session of its own, new attempts after a stop on a pin without access).
-Its one run, the fifth, stopped in its first ECO round and was taken on
-from there in its build folder (bbd6c49). Its final database passes the
-macro lead check (46.9 ps at SS) but misses setup by 33.7 ps (TNS
--147 ps) on the flow's extraction and by 47.9 ps on 5 endpoints in
-sign-off (SIGNOFF FAIL, 26 passed), and its port registers reach 41.3 ps.
+upsized), in the ECO stage's detailed route (fd966f6, bbd6c49: a session of
+its own, new attempts after a stop on a pin without access) and in the ECO
+rounds, which balance the port registers on the extracted clock tree before
+each repair (20ff948 to b75d310, plan section "Clock plan"). Its one run,
+the sixth (`make signoff THREADS=8` from a clean clone at b75d310,
+uninterrupted), passes the macro lead (43.0 ps at SS, 30.9 ps at FF) but
+misses the port-register window (32.4 ps) and setup by 437.9 ps on the
+flow's final extraction, where one net of the read request decode reads
+331 ps through a BUFx6f (runs/2026-12-22-sixth-full-run.rst). Its
+sign-off ended `SIGNOFF FAIL laholm_tess (not signed off): 26 passed;
+failed: slack, electrical, record` (setup -419.7 ps at SS, 83 pins over the
+slew limit on the loads of that net, hold -1.2 ps at FF on two scan inputs),
+and those misses stand in `signoff/pending`. The same ECO
+rounds taken on from the fifth run's route stage met both clock checks
+(lead 44.0 ps, port registers 29.1 ps) and missed setup by 38.1 ps in the
+read request stage, whose paths had borrowed that time from the late
+request registers.
 
 Closed:
 
@@ -103,29 +114,32 @@ Closed:
 * CI (`bash .ci/run`) passes with an empty home at 6cff9a1, 97e28c8,
   0bf7ff2, b3fbf18 and 7a5174e.
 
-Open (the two own-check misses stand in `signoff/pending`):
+Open (the misses of the head flow stand in `signoff/pending`):
 
-* The plan's port-register window of 30 ps: 33.1 ps at SS in the repeat
-  run (sign-off's own limit of 44.45 ps passes), 41.3 ps on the fifth
-  run's final database. Extraction spreads the port registers from
-  -3 to +20 ps around the mean on placement parasitics to -26 to +41 ps.
-  None of the uniform scalings of the clock wires' RC that were tried in
-  the placement estimate (up to 3 times the resistance, 1.5 times the
-  capacitance) shows that spread, so the clock-tree stage cannot balance
-  it, and it needs balancing on routed parasitics.
-* The macro clock lead: 81.5 ps at 7c32546. The target of b3fbf18 gives
-  46.9 ps at SS and 34.8 ps at FF on the fifth run's final database, but
-  that database misses setup by 33.7 ps, on read request inputs whose
-  stems carry hold buffers because their registers capture late.
-* The ECO stage's detailed route stopped on pins without access in the
-  fifth run's first round (`skid_valid[15]/SE` next to new hold buffers,
-  then a bank's `rdata_out[5]`). Since fd966f6 each new attempt starts in
-  a new session from the round's own database with those nets unwired,
-  and the fifth run's first round then routed clean on its third attempt.
-  The fifth run was taken on from there in its build folder, so it does
-  not count as an uninterrupted run.
-* A full uninterrupted run of the current flow with every own check
-  passing, and release 1.0 after it.
+* Setup in the read request stage once its registers are balanced. With
+  the request registers at the mean, the conflict pick and the per-bank
+  read address no longer fit one cycle at SS: -38.1 ps on the bank read
+  addresses and request decode registers in the trial above. This is logic
+  depth, for the RTL of the request stage or one more read cycle inside
+  the 6-cycle bound, which changes the architecture and needs its review.
+* The sixth run's final database reads -437.9 ps on one net of the
+  request decode (`_031270_`, 50.8 fF, 331 ps through its BUFx6f), after
+  round 3 had left +43.7 ps on its estimate. The cause is not found.
+* The plan's port-register window of 30 ps. Three attempts: delay buffers
+  on gated branches and leaf upsizing in the clock-tree stage (33.1 ps in
+  the repeat run, 41.3 ps in the fifth run), and balancing on the
+  extracted tree in the ECO rounds (29.1 ps in the trial, 32.4 ps in the
+  sixth run). Sign-off's own limit of 44.45 ps passes in each. The ECO
+  step times its moves on placement estimates of the nets that it changes,
+  which read faster than their extraction.
+* Repeatability of the route stage: the sixth run's route stage differs
+  from the fifth run's from the same clock-tree database at the same
+  thread count (extracted setup -36.3 against -67.3 ps).
+* The ECO stage's detailed route still stops once on a pin without access
+  (`skid_valid[15]/SE`) in some rounds. The retry in a new session routes
+  it clean.
+* A full uninterrupted run of the current flow with SIGNOFF PASS and every
+  own check passing, and release 1.0 after it.
 
 ## Building and testing
 

@@ -233,6 +233,55 @@ small margin or waste.
        banks below it with the base. Both are retimings with the same
        latency. No stage is added to any data path.
      - global-route timing of the route stage; the bench's 12 runs
+   * - R23
+     - With the request registers held within 30 ps of the clock mean, the
+       routed database missed setup on both sides of them by up to 38.1 ps
+       at SS: from ``vreq_slot`` through the skid select and the R22
+       compares into the request register, and from the request register
+       through the conflict pick and address select into the macro address
+       pins. The late request clock had lent the pick its time.
+     - high
+     - The bank address register ends the pick and the address select, and
+       the compares move behind the request register, so the pins reach it
+       through the skid select alone. The read latency becomes 5 cycles, one
+       inside the bound. This changes the architecture, so the plan and the
+       specification were reviewed again from the requirements alone (rows
+       R24 to R27).
+     - ``+test=banks``, ``FIGURE read_latency_cycles`` 5 from bank 15; the
+       routed timing of the next full run
+   * - R24
+     - The Latencies table of the specification still gave 4 cycles for a
+       conflict-free read while the Read port section gave 5, so a bench
+       written from the table fails the design.
+     - medium
+     - The table gives 5 cycles, from transfer in cycle ``n`` to data in
+       cycle ``n + 5``.
+     - ``+test=banks``, exact return cycle of every pass
+   * - R25
+     - The request register's load, the skid and ``vreq_ready`` now depend
+       on compares made after the register in the same cycle (compares,
+       pick, served, done, then about 110 loads), a loop between port
+       registers that the stage table left out. About 150 ps of 672 ps is
+       spare on paper.
+     - medium
+     - The path is named in the ``n+2`` row of the stage table and timed in
+       the placed and routed database.
+     - placement and routed timing of the next full run
+   * - R26
+     - The stage table charged no port offset to the ``n+2`` launch and no
+       5% derate to the read-data cycle, so its margins were up to 50 ps
+       larger than the plan's own method gives.
+     - low
+     - Both rows were recomputed (about 320 ps and 450 ps spare).
+     - placed and routed timing
+   * - R27
+     - A one-edge reset that reached the later read stages one step before
+       the request register would let a read sampled in that cycle return
+       after the reset, against the rule that reads in flight are dropped.
+     - low
+     - Every register of the read port takes its reset from one fan-out
+       step, and the plan says so.
+     - ``+test=core_reset`` and the four-state run
 
 These points were worked through and found consistent: 12 index lanes cover
 8 vertices at any alignment, consecutive slots never put two writes on one

@@ -536,8 +536,8 @@ Read port
 =========
 
 A request that transfers in cycle ``n`` and meets no bank conflict returns
-every valid lane's data in cycle ``n + 4``, four rising edges later, with
-``vrd_valid`` high in the same lane positions. This is the read latency, 4
+every valid lane's data in cycle ``n + 5``, five rising edges later, with
+``vrd_valid`` high in the same lane positions. This is the read latency, 5
 cycles, from every bank.
 
 Two valid lanes are in conflict when they name the same bank (``slot[3:0]``)
@@ -545,7 +545,7 @@ at different words. A request is served in passes, one a cycle. In each
 pass, for each bank, the lowest pending lane on that bank is served together
 with every pending lane that names the same slot. A request that does not
 wait behind an earlier one has its first pass in the cycle in which it
-transfers, and every lane returns its data 4 cycles after its own pass. A
+transfers, and every lane returns its data 5 cycles after its own pass. A
 request whose busiest bank holds ``k`` different slots takes ``k`` passes in
 consecutive cycles, and its lanes return over ``k`` consecutive cycles.
 
@@ -754,8 +754,9 @@ named clock that samples the new level of the pin.
      - Quantity
      - Cycles
    * -
-     - read request transfer to data, no conflict
-     - 4 ``core_clk``
+     - read request transfer in cycle ``n`` to data in cycle ``n + 5``, no
+       conflict
+     - 5 ``core_clk``
    * -
      - vertex written to its index available
      - at least 2 ``core_clk``

@@ -42,9 +42,9 @@ writes them into the index ring, which sends up to 12 a cycle on the index
 port.
 
 The primitive engine reads 8 slots a cycle through the read port. The port
-registers the request, picks one word per bank, reads the banks, and returns
-the data through a bit-sliced banks-to-slots crossbar four cycles after the
-request. The engine frees slots with an 11-bit release pointer, and the ring
+registers the request, picks one word per bank into a bank address register,
+reads the banks, and returns the data through a bit-sliced banks-to-slots
+crossbar five cycles after the request. The engine frees slots with an 11-bit release pointer, and the ring
 control admits a batch only when the vertex ring and the index ring both
 have room for it.
 
@@ -102,9 +102,9 @@ lanes is in the run records.
      - macros
    * - read port
      - ``tess_read_port``
-     - request stage with two-entry skid, conflict pick, per-bank address
-       broadcast, read-data registers, 16:1 bit-sliced crossbar, output
-       registers
+     - request stage with two-entry skid, conflict pick, bank address
+       registers and their broadcast, read-data registers, 16:1 bit-sliced
+       crossbar, output registers
      - 8,500
    * - topology
      - ``tess_topology``
@@ -217,9 +217,9 @@ Read path and latency
 =====================
 
 A request sampled on the pins at the end of cycle ``n`` returns its data on
-the pins in cycle ``n + 4``. The requirement allows 6 cycles, so 2 cycles are
-held in reserve. A stage may be added later only where a placed path needs
-it, and the bound stays 6.
+the pins in cycle ``n + 5``. The requirement allows 6 cycles, so 1 cycle is
+held in reserve. The plan had 4 cycles, and the fifth was added where routed
+paths needed it, as described below the stage table.
 
 Each stage is budgeted at SS from the 889 ps period. We subtract the 25 ps
 setup uncertainty and the capture setup time, divide by 1.05 for the 5% late
@@ -254,21 +254,29 @@ used are these:
      - input buffer, under 10 um of wire and the skid select, about 80 ps.
        About 310 ps spare.
    * - ``n+2``
+     - bank address registers
+     - port band, beside the request registers
+     - 889 - 25 - 25 setup - 30 port offset = 809 ps, / 1.05 = 770 ps, - 70
+       clock-to-Q = 700 ps
+     - the lanes' bank and word compares, the conflict pick and the
+       per-bank address select, about 12 levels or 360 ps, and under 20 um
+       of wire. About 320 ps spare. The same compares also decide whether
+       the request register loads and whether ``vreq_ready`` falls, a path
+       of the same depth into about 110 loads.
+   * - ``n+3``
      - SRAM address (inside the macro)
      - bank row
      - 889 - 25 - 50 lead - 55 setup = 759 ps, / 1.05 = 723 ps, - 70
        clock-to-Q = 653 ps
-     - up to 120 um of address and enable broadcast, 72 ps, leaves 581 ps
-       (19 levels) for the conflict pick and the per-bank address select.
-       The lanes' bank and word compares and bank decodes are made in
-       ``n+1`` and registered with the slots, so about 8 levels remain.
-   * - ``n+3``
+     - up to 160 um of address and enable broadcast to the westmost bank,
+       about 100 ps. About 550 ps spare.
+   * - ``n+4``
      - read-data registers
      - crossbar column of their bit
-     - 889 + 50 lead - 25 - 25 setup = 889 ps
+     - 889 + 50 lead - 25 - 25 setup = 889 ps, / 1.05 = 847 ps
      - 240 ps access and up to 200 um from bank to column, about 150 ps
-       buffered. About 500 ps spare.
-   * - ``n+4``
+       buffered. About 450 ps spare.
+   * - ``n+5``
      - output registers
      - south port band
      - 889 - 25 - 25 setup - 30 port offset = 809 ps, / 1.05 = 770 ps,
@@ -284,19 +292,30 @@ used are these:
        spare.
 
 The plan first put the read-data registers in the channel beside each bank.
-The wire across the band then fell in the ``n+4`` cycle with the select, and
+The wire across the band then fell in the output cycle with the select, and
 after the clock tree that cycle missed by 137 ps at global route. Each
 register now sits in the crossbar column of its bit, so the wire falls in the
-``n+3`` cycle beside the 240 ps access, which has the most room, and no
-register was added.
+read-data cycle beside the 240 ps access, which has the most room.
+
+The plan also made the conflict pick and the address broadcast in one cycle,
+with the lanes' compares moved ahead of the request register. Once the clock
+tree held the request registers within 30 ps of the mean, the routed database
+missed setup on both sides of that register (by 38 ps in an ECO trial, on the
+compares from the pins and on the macro address pins), and the compares'
+logic was what set both paths. The bank address register now ends the pick,
+so the pins reach the request register through the skid select alone and the
+broadcast has a cycle of its own. This is the one added cycle.
 
 The patch and index ports have 355 ps budgets, which leave 432 ps for an
 input path and 386 ps for an output path by the same arithmetic.
 
 A bank conflict (two lanes on one bank at different words) serves the lowest
 lane first and keeps the rest in the request stage for later passes, one a
-cycle, with ``vreq_ready`` low. Every lane returns 4 cycles after its own
-pass, and lanes that name one slot are served together.
+cycle. Meanwhile the skid takes the requests that arrive, and ``vreq_ready``
+falls when it cannot take another. Every lane returns 5 cycles after its own
+pass, and lanes that name one slot are served together. Every register of
+the read port takes the same reset step, so no read that was in flight when
+a reset began returns after it.
 
 The vertex ring holds at most 2,047 live slots, so the 11-bit allocation and
 release pointers never alias. A batch issues only when the vertex occupancy
@@ -412,8 +431,8 @@ height.
      - Contents
    * - port band
      - y 0 to 10 um
-     - input and output registers of every south interface, the skid and the
-       conflict pick
+     - input and output registers of every south interface, the skid, the
+       conflict pick and the bank address registers
    * - crossbar band
      - y 10 to 36 um
      - bit-sliced read crossbar, 64 columns of eight 16:1 selects, one
@@ -594,7 +613,7 @@ Clock plan
 M6 to the centre of the bank row, where the tree for the flops begins. All 44
 macro clock pins (22 macros with ``rclk`` and ``wclk`` each) hang on an
 earlier tap of the trunk, so that they lead the flops by about 50 ps at SS.
-The lead gives stage ``n+3`` time and costs stage ``n+2`` the same amount,
+The lead gives stage ``n+4`` time and costs stage ``n+3`` the same amount,
 which both budgets above include.
 
 The lead is tuned on placement parasitics, but the macro subtree's long

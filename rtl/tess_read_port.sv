@@ -18,6 +18,8 @@ module tess_read_port (
 
   logic [7:0]        lane_served;
   logic [7:0][3:0]   lane_bank;
+  logic [7:0]        pick_valid;
+  logic [7:0][3:0]   pick_bank;
   logic [7:0]        issue_valid;
   logic [7:0][3:0]   issue_bank;
   logic [8*16-1:0]   select_next;
@@ -43,17 +45,30 @@ module tess_read_port (
     .rel_ptr      (rel_ptr)
   );
 
-  // BANK READ (cycle n+2)
+  // BANK ADDRESS REGISTER (cycle n+2)
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= '0;
+      pick_valid <= '0;
     end else begin
-      issue_valid <= lane_served;
+      pick_valid <= lane_served;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_bank <= lane_bank;
+    pick_bank <= lane_bank;
+  end
+
+  // BANK READ (cycle n+3)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_bank <= pick_bank;
   end
 
   always_comb begin
@@ -64,7 +79,7 @@ module tess_read_port (
     end
   end
 
-  // READ-DATA REGISTERS AND SELECT (cycle n+3)
+  // READ-DATA REGISTERS AND SELECT (cycle n+4)
   tess_read_bank_data u_bank_data_0 (
     .clk       (clk),
     .read_data (read_data[0 +: 64]),
@@ -178,7 +193,7 @@ module tess_read_port (
     .lane_data (lane_data)
   );
 
-  // OUTPUT REGISTERS (cycle n+4)
+  // OUTPUT REGISTERS (cycle n+5)
   always_comb begin
     data_count = '0;
     for (int lane = 0; lane < 8; lane++) begin

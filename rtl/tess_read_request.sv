@@ -5,7 +5,7 @@ module tess_read_request (
   input  logic [7:0]       vreq_valid,
   input  logic [87:0]      vreq_slot,
   output logic             vreq_ready,
-  output logic [7:0]       lane_served,      // lanes read this cycle
+  output logic [7:0]       lane_served,      // lanes picked this cycle
   output logic [7:0][3:0]  lane_bank,
   output logic [15:0]      read_enable,
   output logic [16*7-1:0]  read_address,
@@ -22,12 +22,11 @@ module tess_read_request (
 
   logic              transfer;
   logic [87:0]       slot_next;
-  logic [63:0]       same_bank_next;
-  logic [63:0]       same_word_next;
-  logic [127:0]      slot_bank_next;
   logic [63:0]       same_bank;        // bit lane*8 + other, for other below lane
   logic [63:0]       same_word;
   logic [127:0]      slot_bank;        // bit lane*16 + bank, one-hot bank of each slot
+  logic [15:0]       bank_enable;
+  logic [16*7-1:0]   bank_address;
   logic [7:0]        lower_on_bank;
   logic [7:0]        leader_match;
   logic [7:0]        lane_lead;
@@ -41,24 +40,21 @@ module tess_read_request (
   assign transfer = vreq_ready && (vreq_valid != 8'd0);
 
   // SLOT COMPARES
-  // The bank and word compares between lanes and each lane's bank decode are
-  // made on the way into the request register and registered with the slots,
-  // so the conflict pick and the address broadcast start from flops.
   assign slot_next = (skid_count != 2'd0) ? skid_slot[0] : vreq_slot;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int other = 0; other < 8; other++) begin
         if (other < lane) begin
-          same_bank_next[lane*8 + other] = (slot_next[other*11 +: 4] == slot_next[lane*11 +: 4]);
-          same_word_next[lane*8 + other] = (slot_next[other*11 + 4 +: 7] == slot_next[lane*11 + 4 +: 7]);
+          same_bank[lane*8 + other] = (slot[other*11 +: 4] == slot[lane*11 +: 4]);
+          same_word[lane*8 + other] = (slot[other*11 + 4 +: 7] == slot[lane*11 + 4 +: 7]);
         end else begin
-          same_bank_next[lane*8 + other] = 1'b0;
-          same_word_next[lane*8 + other] = 1'b0;
+          same_bank[lane*8 + other] = 1'b0;
+          same_word[lane*8 + other] = 1'b0;
         end
       end
       for (int bank = 0; bank < 16; bank++) begin
-        slot_bank_next[lane*16 + bank] = (slot_next[lane*11 +: 4] == 4'(bank));
+        slot_bank[lane*16 + bank] = (slot[lane*11 +: 4] == 4'(bank));
       end
     end
   end
@@ -101,17 +97,33 @@ module tess_read_request (
 
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
-      read_enable[bank] = |lead_bank[bank*8 +: 8];
-      read_address[bank*7 +: 7] = '0;
+      bank_enable[bank] = |lead_bank[bank*8 +: 8];
+      bank_address[bank*7 +: 7] = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        read_address[bank*7 +: 7] = read_address[bank*7 +: 7] | ({7{lead_bank[bank*8 + lane]}} & slot[lane*11 + 4 +: 7]);
+        bank_address[bank*7 +: 7] = bank_address[bank*7 +: 7] | ({7{lead_bank[bank*8 + lane]}} & slot[lane*11 + 4 +: 7]);
       end
     end
   end
 
+  // BANK ADDRESS REGISTER
+  // The pick and the address select end in a register of their own, so the
+  // broadcast to the bank row has the next cycle to itself. This stage makes
+  // the read latency 5 cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_enable <= '0;
+    end else begin
+      read_enable <= bank_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= bank_address;
+  end
+
   // REQUEST REGISTER
   // The register is loaded straight from the pins when the stage and skid are empty,
-  // which gives the four-cycle latency. Slot registers of an empty stage or skid entry
+  // so a request meets no added cycle. Slot registers of an empty stage or skid entry
   // load without looking at the pins' valid bits, to keep the pins off the wide enables.
   assign skid_pop = drain && (skid_count != 2'd0);
   assign skid_push = transfer && !(drain && (skid_count == 2'd0));
@@ -132,9 +144,6 @@ module tess_read_request (
   always_ff @(posedge clk) begin
     if (drain) begin
       slot <= slot_next;
-      same_bank <= same_bank_next;
-      same_word <= same_word_next;
-      slot_bank <= slot_bank_next;
     end
   end
 

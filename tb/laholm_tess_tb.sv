@@ -5,7 +5,7 @@ module laholm_tess_tb;
   // CONSTANTS
   localparam int READ_LANES = 8;
   localparam int SLOTS = 2048;
-  localparam int READ_LATENCY = 4;            // request transfer to data, no conflict
+  localparam int READ_LATENCY = 5;            // request transfer to data, no conflict
   localparam int LATENCY_BOUND = 6;           // bound that the engine's fetch pipeline is sized to
   localparam int POWER_ON_HOLD = 24;          // core cycles
   localparam int CORE_RESET_REACH = 12;       // core cycles after core_rst_n falls before the ports are judged

@@ -247,7 +247,7 @@ synchronizer stage and has no hold check.
 
 Every output comes from a register except ``scan_out``, which is a chain
 tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
-data returns 4 cycles after the request at the pins, against the 6 cycles
+data returns 5 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
 In the repeat run, sign-off found every output path within its budget in
@@ -549,7 +549,7 @@ specification, section AHB-Lite slave. Only word accesses are served, and
 an access takes up to ``t_ahb`` fabric cycles (section Latencies).
 
 The read protocol is in the sections Read port, Release and Where requests
-meet. The read latency is 4 core cycles without a bank conflict. A request
+meet. The read latency is 5 core cycles without a bank conflict. A request
 whose lanes meet on one bank is served in passes, one a cycle, and its
 lanes return over as many cycles. A slot may be released only after its
 read data has returned on ``vrd_valid``, because acceptance of the request

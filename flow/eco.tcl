@@ -13,7 +13,12 @@ read_built_constraints constraints/laholm_tess_func.sdc
 set_parasitic_models
 set_dont_use $::env(DONT_USE_CELLS)
 bar_slvt
-set_global_routing_layer_adjustment M2-M7 0.25
+# The incremental route counts the detailed wires of every untouched net as
+# usage, so the route stage's 25% reserve would be taken twice. With it, one
+# round overflowed 48 GCells in the read request decode and sent 32 nets up
+# to 10 times their pin span over the bank row. With none, the same round
+# routed with no overflow.
+set_global_routing_layer_adjustment M2-M7 0.0
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -45,10 +50,10 @@ set pins [net_pins]
 # 20 ps leaves room for the new leaf nets' extraction inside the 30 ps window.
 set port_clock_buffers [balance_port_clocks 20.0 $eco_stage]
 
-# The step's estimates of single nets leave the estimator in a state that
-# the resizer refuses (EST-0104), so the parasitics are made again as above.
-# New nets keep the placement estimate, and old nets with other pins now get
-# it again over their old extraction.
+# The step leaves every net on its placement estimate, so the parasitics
+# are made again as above. New nets keep the placement estimate. Old nets
+# with other pins are estimated once more, without which the resizer stops
+# on an inconsistent estimator (EST-0104).
 estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/$source_stage.spef
@@ -111,7 +116,7 @@ set destroyed [llength [unwired_nets]]
 puts "eco: [llength $changed_cells] cells changed, [llength $changed_nets] nets changed, $unwired_by_edits unwired before their wires were destroyed"
 
 # ROUTING
-# The incremental route ends with some overflow (GRT-0115), which the
+# The incremental route can end with some overflow (GRT-0115), which the
 # detailed route clears. Routing and fill change no estimate, so the round
 # is reported here, and the detailed route runs in a session of its own
 # (flow/eco_route.tcl).

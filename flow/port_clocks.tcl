@@ -54,20 +54,45 @@ proc best_master {buffer nets pins {masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_
 }
 
 # The register mean moves by less than a ps with one group's move, so it
-# is measured once for each step of the balancing.
+# is measured once for each step of the balancing. A net read from SPEF
+# keeps its extracted parasitics when it is estimated again, so a new load
+# on an old clock net would not be seen. The step therefore works on
+# placement estimates of every net, and an offset is the extracted one plus
+# the change that the estimates give since the step began.
 proc group_offsets {pins} {
     set means $::port_clock_means
     set early 1e9
     set late -1e9
     foreach pin $pins {
         set times [clock_arrival_ps $pin core_clk]
+        set extracted [dict get $::port_clock_extracted $pin]
+        set reference [dict get $::port_clock_reference $pin]
         foreach corner {ss ff} {
-            set offset [expr {[dict get $times $corner] - [dict get $means $corner]}]
+            set change [expr {[dict get $times $corner] - [dict get $reference $corner] - ([dict get $means $corner] - [dict get $::port_clock_reference_means $corner])}]
+            set offset [expr {[dict get $extracted $corner] + $change}]
             set early [expr {min($early, $offset)}]
             set late [expr {max($late, $offset)}]
         }
     }
     return [list $early $late]
+}
+
+# Extracted offsets of the port registers, then their arrivals with every
+# net on placement estimates.
+proc port_clock_references {pins} {
+    set means [lindex [register_arrivals_ps core_clk] 1]
+    set ::port_clock_extracted {}
+    foreach pin $pins {
+        set times [clock_arrival_ps $pin core_clk]
+        dict set ::port_clock_extracted $pin [dict map {corner time} $times { expr {$time - [dict get $means $corner]} }]
+    }
+
+    estimate_parasitics -placement
+    set ::port_clock_reference_means [lindex [register_arrivals_ps core_clk] 1]
+    set ::port_clock_reference {}
+    foreach pin $pins {
+        dict set ::port_clock_reference $pin [clock_arrival_ps $pin core_clk]
+    }
 }
 
 # PORT REGISTER CLOCKS ON EXTRACTED PARASITICS
@@ -94,7 +119,8 @@ proc balance_port_clocks {limit prefix} {
     set added {}
     set higher {}
     set index 0
-    set ::port_clock_means [lindex [register_arrivals_ps core_clk] 1]
+    port_clock_references [concat {*}[dict values $late_groups] {*}[dict values $early_groups]]
+    set ::port_clock_means $::port_clock_reference_means
 
     # Late groups
     dict for {net_name pins} $late_groups {

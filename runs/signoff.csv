@@ -1,5 +1,5 @@
 name,figure,value
-laholm_tess,bench_read_latency_cycles,4
+laholm_tess,bench_read_latency_cycles,5
 laholm_tess,bench_vertices_per_lane_cycle,1
 laholm_tess,cell_area_um2,10624.2
 laholm_tess,core_area_um2,30058.3

@@ -505,6 +505,26 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-22-sixth-full-run.rst
+   * - replay of the sixth run's third ECO round, incremental global route, layer adjustment 0.25, 0.10 and 0.0
+     - b75d310 (ECO round)
+     - global route (incremental)
+     -
+     -
+     -
+     - 48, 9 and 0 (request decode)
+     - not run
+     -
+     - 2026-12-22-request-decode-detours.rst
+   * - trial placement and clock tree of the 5-cycle read path
+     - 8e8e0ce
+     - clock tree
+     - -1.1 placed; +7.2 clock tree
+     -
+     - +7.9
+     -
+     - not run
+     -
+     - 2026-12-22-request-decode-detours.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the fourth run's final database after three ECO rounds

@@ -525,14 +525,34 @@ resizer's design area, cells and macros, in um2.
      - not run
      -
      - 2026-12-22-request-decode-detours.rst
+   * - seventh full run, make signoff THREADS=8 from a clean checkout, two clones side by side, route stage (global route; extracted detailed route)
+     - f49f5ca
+     - detailed route
+     - +4.5; -30.4 extracted
+     - 0
+     - -32.8; -37.5 extracted
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-22-seventh-full-run.rst
+   * - same, final database after three ECO rounds (both clones identical)
+     - f49f5ca
+     - sign-off (SIGNOFF FAIL, 28 passed; failed: record, on setup slack moved by 18.6 ps; every own script passed)
+     - +38.2
+     - 0
+     - +10.0
+     -
+     - 0 (router)
+     - 16,623 (cells 10,800.9, macros 5,822.2)
+     - 2026-12-22-seventh-full-run.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
---record`` on the fourth run's final database after three ECO rounds
-(71ad0fd), and every later sign-off run compares its main figures with it.
+--record`` on the seventh run's final database (f49f5ca), and every later
+sign-off run compares its main figures with it.
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
-of the repeat run's placed and final databases (7c32546), scaled to 1,000
-pixels and 64 colours with ImageMagick's ``convert``.
+of the seventh run's placed and final databases (f49f5ca), scaled to 1,000
+pixels and 256 colours with ImageMagick's ``convert``.
 
 Surviving mutants
 =================
@@ -553,7 +573,7 @@ under "Patch intake". Two survive:
    * - mutant
      - change
      - why no test catches it
-   * - 4
+   * - 5
      - bank 11's select of read-data bit 63 stuck at 0
      - bit 63 is the sign of v, which is never 1 in a vertex the block can
        write; reads of slots that are not live are unspecified

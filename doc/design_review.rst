@@ -247,8 +247,9 @@ small margin or waste.
        inside the bound. This changes the architecture, so the plan and the
        specification were reviewed again from the requirements alone (rows
        R24 to R27).
-     - ``+test=banks``, ``FIGURE read_latency_cycles`` 5 from bank 15; the
-       routed timing of the next full run
+     - ``+test=banks``, ``FIGURE read_latency_cycles`` 5 from bank 15 on
+       the RTL and on both netlists; sign-off's setup of the seventh full
+       run (f49f5ca), +38.2 ps at SS
    * - R24
      - The Latencies table of the specification still gave 4 cycles for a
        conflict-free read while the Read port section gave 5, so a bench
@@ -266,14 +267,16 @@ small margin or waste.
      - medium
      - The path is named in the ``n+2`` row of the stage table and timed in
        the placed and routed database.
-     - placement and routed timing of the next full run
+     - sign-off's setup of the seventh full run (f49f5ca): the worst path
+       of the block, +38.2 ps at SS, runs from a request slot register to
+       the conflict register
    * - R26
      - The stage table charged no port offset to the ``n+2`` launch and no
        5% derate to the read-data cycle, so its margins were up to 50 ps
        larger than the plan's own method gives.
      - low
      - Both rows were recomputed (about 320 ps and 450 ps spare).
-     - placed and routed timing
+     - sign-off's setup of the seventh full run (f49f5ca), met at SS
    * - R27
      - A one-edge reset that reached the later read stages one step before
        the request register would let a read sampled in that cycle return

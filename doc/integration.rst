@@ -12,11 +12,11 @@ The behaviour at the ports and registers is specified in the Laholm-TESS
 interface specification. These notes cover what the chip must provide and
 what its users must keep to.
 
-Every figure below names the run that made it. The block is not yet
-released, so these are the figures of the repeat run, whose database
-passes sign-off but misses the project's own clock check on the macro
-clock lead (81.5 ps at SS) and on the plan's 30 ps port-register window
-(33.1 ps).
+Every figure below names the run that made it. These are the figures of
+the seventh run. Its database passed every own script, the own clock check
+among them (macro clock lead 35.3 ps at SS, port registers at most 20.6 ps
+from the mean), and every sign-off check but the run record, which was then
+renewed from it.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +24,15 @@ clock lead (81.5 ps at SS) and on the plan's 30 ps port-register window
 
    * - Run
      - What it is
-   * - repeat run
-     - the sign-off report of the repeat full run's final database after
+   * - seventh run
+     - the sign-off report of the seventh full run's final database after
        its third ECO round, in modes ``func`` and ``shift`` at SS, TT and
-       FF. The run was started from a clean checkout at 7c32546 with an
-       empty build folder and ran ``make signoff THREADS=6`` once without a
-       stop, with three ECO rounds, the second and third at a 50 ps setup
-       margin.
-   * - repeat views run
-     - ``make handoff`` on the final database of the repeat run, with the
+       FF. The run was started from a clean checkout at f49f5ca with an
+       empty build folder and ran ``make signoff THREADS=8`` once without a
+       stop, with three ECO rounds, the first at a 15 ps setup margin and
+       the second and third at a 50 ps setup margin.
+   * - seventh views run
+     - ``make handoff`` on the final database of the seventh run, with the
        comparison of each timing model against the block
 
 
@@ -115,7 +115,7 @@ crosses between them itself. In scan shift both run at 100 MHz.
 
 Insertion delay from each clock pin to the block's registers, in ps. The
 mean and the port skew are sign-off's, over the registers that a port
-reaches (1,460 on ``core_clk`` and 65 on ``fabric_clk``). Minimum and
+reaches (1,276 on ``core_clk`` and 65 on ``fabric_clk``). Minimum and
 maximum are the timing model's clock tree paths, which leave out the
 block's derates, and the block's own figures over every register and macro
 clock pin, with the 5% derates.
@@ -133,42 +133,42 @@ clock pin, with the 5% derates.
      - Run
    * - ``core_clk``
      - SS
-     - 421.6
-     - 33.1 (44.5)
-     - 284.8 / 421.4
-     - 270.6 / 442.4
-     - repeat run, repeat views run
+     - 430.2
+     - 20.6 (44.5)
+     - 334.5 / 443.6
+     - 317.8 / 465.8
+     - seventh run, seventh views run
    * - ``core_clk``
      - TT
-     - 326.6
-     - 27.1 (44.5)
-     - 227.9 / 336.9
-     - 216.5 / 353.7
-     - repeat run, repeat views run
+     - 332.9
+     - 15.8 (44.5)
+     - 266.0 / 351.0
+     - 252.7 / 368.6
+     - seventh run, seventh views run
    * - ``core_clk``
      - FF
-     - 273.0
-     - 23.5 (44.5)
-     - 194.7 / 287.2
-     - 184.9 / 301.6
-     - repeat run, repeat views run
+     - 277.9
+     - 13.5 (44.5)
+     - 226.2 / 297.4
+     - 214.9 / 312.3
+     - seventh run, seventh views run
    * - ``fabric_clk``
      - SS
-     - 71.6
-     - 3.9 (100)
-     - 56.7 / 67.6
-     - 53.8 / 71.0
-     - repeat run, repeat views run
+     - 71.7
+     - 3.8 (100)
+     - 56.1 / 67.0
+     - 53.3 / 70.4
+     - seventh run, seventh views run
    * - ``fabric_clk``
      - FF
-     - 43.4
-     - 3.2 (100)
-     - 35.2 / 43.2
-     - 33.4 / 45.3
-     - repeat run, repeat views run
+     - 43.3
+     - 3.1 (100)
+     - 35.0 / 42.7
+     - 33.3 / 44.9
+     - seventh run, seventh views run
 
-The worst clock-pin slew at TT is 54.2 ps, against sign-off's limit of
-60 ps (repeat run).
+The worst clock-pin slew at TT is 51.3 ps, against sign-off's limit of
+60 ps (seventh run).
 
 Port budgets count from the mean arrival of the named clock at the block's
 port registers. The chip tree must deliver ``core_clk`` to the block and to
@@ -250,15 +250,16 @@ tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
 data returns 5 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
-In the repeat run, sign-off found every output path within its budget in
-``func``. The worst output setup slack is 143.4 ps at SS (``patch_ready``)
-and the worst output hold slack 23.5 ps at FF (``index_data[63]``). Setup
-at SS is met with 19.7 ps of slack on the worst path, which runs from
-``vreq_slot[24]`` to the read request's ``slot_bank[32]`` register. The
-worst hold slack of the whole block at SS, 23.0 ps, is between two lane
-registers. In ``shift``, hold is met at every corner, and the worst at SS
-is 20.6 ps on ``scan_in[6]``. The scan inputs therefore need no more than
-their budgets.
+In the seventh run, sign-off found every output path within its budget in
+``func``. The worst output setup slack is 121.2 ps at SS (``patch_ready``)
+and the worst output hold slack 29.9 ps at FF (``index_data[84]``). Setup
+at SS is met with 38.2 ps of slack on the worst path, which runs from the
+read request's ``slot[24]`` register to its ``conflict`` register. The
+worst hold slack of the whole block at SS, 28.7 ps, is between two write
+crossbar registers. In ``shift``, hold is met at every corner, and the
+worst at SS is 28.7 ps on the same path and 30.0 ps on a scan input
+(``scan_in[7]``). The scan inputs therefore need no more than their
+budgets.
 
 
 Timing models against the block
@@ -287,39 +288,39 @@ in ps.
      - Run
    * - ``func``
      - SS
-     - -38.4 to -6.0
-     - -30.3 to -5.8
-     - +0.2 to +2.3
-     - +6.9 to +27.9
-     - repeat views run
+     - -36.7 to -6.0
+     - -28.9 to -5.9
+     - +0.2 to +2.9
+     - +6.7 to +29.7
+     - seventh views run
    * - ``func``
      - TT
-     - -29.4 to -4.2
-     - -23.3 to -4.4
-     - +0.1 to +1.5
-     - +4.6 to +18.9
-     - repeat views run
+     - -27.4 to -4.2
+     - -22.0 to -4.4
+     - +0.1 to +1.9
+     - +4.5 to +21.9
+     - seventh views run
    * - ``func``
      - FF
-     - -24.4 to -3.3
-     - -19.2 to -3.4
-     - +0.1 to +1.1
-     - +3.4 to +14.4
-     - repeat views run
+     - -22.2 to -3.4
+     - -18.9 to -3.5
+     - +0.1 to +1.3
+     - +3.4 to +17.0
+     - seventh views run
    * - ``shift``
      - SS
-     - -38.4 to -6.0
-     - -34.2 to -5.8
-     - +0.2 to +2.3
-     - +6.9 to +27.9
-     - repeat views run
+     - -36.7 to -6.0
+     - -29.8 to -5.9
+     - +0.2 to +2.9
+     - +6.7 to +29.7
+     - seventh views run
    * - ``shift``
      - FF
-     - -24.4 to -3.3
-     - -23.0 to -3.4
-     - +0.1 to +1.1
-     - +3.4 to +14.4
-     - repeat views run
+     - -22.2 to -3.4
+     - -20.0 to -3.5
+     - +0.1 to +1.3
+     - +3.4 to +17.0
+     - seventh views run
 
 A few arcs in ``func``, block and model, in ps:
 
@@ -335,53 +336,53 @@ A few arcs in ``func``, block and model, in ps:
      - Run
    * - ``vreq_slot[10]`` setup
      - SS
-     - -3.9
-     - -41.0
-     - -37.1
-     - repeat views run
+     - -167.3
+     - -196.0
+     - -28.7
+     - seventh views run
    * - ``vreq_slot[10]`` setup
      - FF
-     - -58.5
-     - -81.1
-     - -22.6
-     - repeat views run
+     - -140.9
+     - -159.0
+     - -18.1
+     - seventh views run
    * - ``vrd_data[140]`` clock-to-output, late
      - SS
-     - 539.7
-     - 540.2
+     - 557.8
+     - 558.2
      - +0.4
-     - repeat views run
+     - seventh views run
    * - ``vrd_data[140]`` clock-to-output, early
      - FF
-     - 302.7
-     - 310.6
-     - +7.9
-     - repeat views run
+     - 312.3
+     - 320.3
+     - +8.0
+     - seventh views run
    * - ``core_clk`` insertion, min
      - SS
-     - 270.6
-     - 284.8
-     - +14.2
-     - repeat views run
+     - 317.8
+     - 334.5
+     - +16.7
+     - seventh views run
    * - ``core_clk`` insertion, max
      - SS
-     - 442.4
-     - 421.4
-     - -21.1
-     - repeat views run
+     - 465.8
+     - 443.6
+     - -22.2
+     - seventh views run
 
 The models are optimistic on every setup and hold check and on every early
-clock-to-output, and a late clock-to-output is at most 2.3 ps above the
-block's (repeat views run). The writer leaves the block's derates out of
+clock-to-output, and a late clock-to-output is at most 2.9 ps above the
+block's (seventh views run). The writer leaves the block's derates out of
 the models, and the chip's derates stretch the model's delay arcs but not
 its setup and hold checks. Each output also has one clock-to-output arc,
 which the chip then reads early and late by its derates alone. Where a chip
 timing closes on the models, it must keep at least these margins at the
-block's pins (SS, repeat views run):
+block's pins (SS, seventh views run):
 
-* 39 ps of setup and 31 ps of hold at the inputs
-* 35 ps of hold at ``scan_in`` in ``shift``
-* 28 ps of hold at the outputs
+* 37 ps of setup and 29 ps of hold at the inputs
+* 30 ps of hold at ``scan_in`` in ``shift``
+* 30 ps of hold at the outputs
 
 The setup and hold arcs are single values at a sharp input edge, so a slow
 edge from a chip driver is not seen inside the block. Timing the block's
@@ -406,29 +407,29 @@ with both clocks at speed), in mW:
    * - register files (22 macros)
      - 55.4
      - 664
-     - repeat run
+     - seventh run
    * - clock tree
      - 11.6
-     - 139
-     - repeat run
+     - 140
+     - seventh run
    * - registers
      - 16.0
      - 192
-     - repeat run
+     - seventh run
    * - combinational logic
-     - 17.9
-     - 215
-     - repeat run
+     - 18.6
+     - 223
+     - seventh run
    * - total
-     - 100.8
-     - 1,210
-     - repeat run
+     - 101.6
+     - 1,219
+     - seventh run
    * - leakage, within the total
-     - 3.0
+     - 2.9
      - 35
-     - repeat run
+     - seventh run
 
-That is 144 mA per rail for one instance at 0.7 V, and 1.73 A for 12. The
+That is 145 mA per rail for one instance at 0.7 V, and 1.74 A for 12. The
 register-file figures rest on the power that the requirements give each
 macro (2.5 mW for a 128x64 and 1.0 mW for a 32x46), so they and the total
 are estimates. In the first full run from a clean checkout (RTL ad7db71),
@@ -456,15 +457,15 @@ above.
      - Left for the chip grid
      - Run
    * - ``VDD``
-     - 0.96% (6.75 mV)
-     - (64.7, 68.9) um, at ``macro_clock_pair_buf_7``
-     - 1.04% (7.25 mV)
-     - repeat run
+     - 1.05% (7.36 mV)
+     - (64.7, 68.9) um, at ``hold6910``
+     - 0.95% (6.64 mV)
+     - seventh run
    * - ``VSS``
-     - 0.90% (6.31 mV)
+     - 0.96% (6.73 mV)
      - (112.3, 68.6) um, at ``macro_clock_pair_buf_9``
-     - 1.10% (7.69 mV)
-     - repeat run
+     - 1.04% (7.27 mV)
+     - seventh run
 
 The block's grid takes about half of the limit on each rail, and the rest
 is left to the chip grid. These are estimates, because the register files'
@@ -494,12 +495,12 @@ pin along each edge.
      - 958
      - M5, M7
      - 0.254 um (on the track of each pin's layer)
-     - repeat views run
+     - seventh views run
    * - west
      - 107
      - M4, M6
      - 0.576 um
-     - repeat views run
+     - seventh views run
 
 The exact order is in the Laholm-TESS design plan, section Pin plan, and
 every pin's place and centre is in ``laholm_tess_pins.tsv``. ``make
@@ -516,7 +517,7 @@ The north and east edges abut other cluster blocks and carry no pins. The
 abstract obstructs the whole outline on M1 to M7, where the block routes its
 signals, and the block's own M8 straps (22 for each rail, 1.6 um wide,
 running east to west, with the two rails alternating 2.7 um apart), as the
-abstract of the repeat views run holds them. M9 carries only the supply
+abstract of the seventh views run holds them. M9 carries only the supply
 pins.
 
 The chip may run only power over the block, and only on M9, because the
@@ -573,17 +574,17 @@ functional use. Shift runs at 100 MHz.
      - Run
    * - 0 to 6
      - ``core_clk``
-     - 1,378 each
-     - repeat run, scan shift on the final database
+     - 1,375 or 1,376 each
+     - seventh run, scan shift on the final database
    * - 7
      - ``fabric_clk``
      - 88
-     - repeat run, scan shift on the final database
+     - seventh run, scan shift on the final database
 
 No chain crosses a clock domain, so no lock-up latch is needed. The chains
-hold 9,734 flops, and a full load takes 1,378 shift cycles, 13.8 us at
-100 MHz. In the repeat run, ``shift`` timing at SS has 397 ps of setup
-slack and 20.6 ps of hold slack (see Port budgets).
+hold 9,718 flops, and a full load takes 1,376 shift cycles, 13.8 us at
+100 MHz. In the seventh run, ``shift`` timing at SS has 388 ps of setup
+slack and 28.7 ps of hold slack (see Port budgets).
 
 
 What the chip and its users must do
@@ -607,7 +608,7 @@ What the chip and its users must do
 What was run on the views
 =========================
 
-In the repeat views run, each model was read back with the abstract in a
+In the seventh views run, each model was read back with the abstract in a
 wrapper netlist, linked and timed, and every arc was compared with the
 block as above. The resolved SDCs were checked to source nothing, and the
 pin table was checked against the order and the abstract.
@@ -620,7 +621,7 @@ worst hold of 15.8 ps against sign-off's 18.4 ps. The hold difference was
 not traced.
 The resolved SDC's reference register is picked for SS and FF together,
 where sign-off picks one for each corner alone, and that moves input hold
-by a few ps. This read was not repeated on the repeat run's database.
+by a few ps. This read was not repeated on the seventh run's database.
 
 Not yet run on the views: a chip-level read of the physical netlist against
 the GDS (layout versus schematic), a chip-level place and route with the

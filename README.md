@@ -66,7 +66,7 @@ The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 | power at TT, sustained workload | (estimate) | 101.6 mW, 55.4 mW of it in the register files | seventh run, f49f5ca |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.3% at floorplan | frozen at ad7db71 |
 
-The integration notes still give the repeat run's figures (7c32546).
+The integration notes give the seventh run's figures.
 
 Closed:
 
@@ -96,7 +96,6 @@ Open:
 
 * SIGNOFF PASS from one uninterrupted `make signoff` of this commit, with
   the renewed run record, and release 1.0 after it.
-* The integration notes' figures, from the release run.
 
 ## Building and testing
 

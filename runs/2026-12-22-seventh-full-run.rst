@@ -102,8 +102,24 @@ Repeatability
 
 The two clones gave the same final DEF, byte for byte, and the same
 sign-off figures but the bench's simulation time. Every ``eco:`` line of
-the two logs is the same. So the flow repeats exactly at 8 threads from a
-clean checkout through the ECO rounds, the final stage and sign-off.
+the two logs is the same. The release run of 0829861 (only the record, the pending list and the
+documents differ) did not repeat them, however. Its placed database was
+identical to both clones', but the clock-tree stage's last step mirrored
+a different number of cells::
+
+  [INFO DPL-0020] Mirrored 30582 instances    (both clones of the seventh run)
+  [INFO DPL-0020] Mirrored 30580 instances    (release run)
+
+A fourth session of the clock-tree stage alone, on a copy of the placed
+database in a further clone, mirrored 30,581. Every earlier line of the
+four logs is the same, the legalized HPWL included (681,926.0 um), and
+``optimize_mirroring`` alone on the placed database mirrored 4,530 cells in
+each of three sessions at 1 thread and three at 8. So the step repeats on
+a fixed database, and its input after the clock tree, hold repair and
+legalization differs in a way that the log does not show. From there the
+routes differ (global route setup +4.5 and +5.5 ps, extracted -30.4 and
+-59.0 ps). The agreement of the two clones was therefore not proof that
+the flow repeats, and the cause is open.
 
 What is open
 ============
@@ -111,3 +127,5 @@ What is open
 * A SIGNOFF PASS from one uninterrupted ``make signoff`` with the renewed
   record, which this run could not give, since the record is an input of
   the run.
+* Repeatability of the clock-tree stage, whose last legalization and
+  mirroring differ from run to run at 8 threads.

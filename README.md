@@ -86,8 +86,6 @@ Closed:
   (runs/2026-12-22-request-decode-detours.rst).
 * Synthesis keeps the RTL's register names, and sign-off's rtl check
   passes.
-* Repeatability: two clean runs of f49f5ca at 8 threads gave the same final
-  database and figures.
 * Hand-off views and the pin check (`make handoff`), built in the seventh
   run.
 * CI (`bash .ci/run`) passes with an empty home at f49f5ca.
@@ -96,6 +94,12 @@ Open:
 
 * SIGNOFF PASS from one uninterrupted `make signoff` of this commit, with
   the renewed run record, and release 1.0 after it.
+* Repeatability of the clock-tree stage. Two clean runs of f49f5ca at 8
+  threads gave the same final database, but the run of this commit, with
+  an identical placed database, mirrored 30,580 cells at the end of the
+  clock-tree stage where they mirrored 30,582, and a fourth session
+  30,581. Its routes and ECO rounds then differ
+  (runs/2026-12-22-seventh-full-run.rst).
 
 ## Building and testing
 

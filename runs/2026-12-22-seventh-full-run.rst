@@ -102,13 +102,13 @@ Repeatability
 
 The two clones gave the same final DEF, byte for byte, and the same
 sign-off figures but the bench's simulation time. Every ``eco:`` line of
-the two logs is the same. The release run of 0829861 (only the record, the pending list and the
-documents differ) did not repeat them, however. Its placed database was
+the two logs is the same. The eighth run, of 0829861 (only the record,
+the pending list and the documents differ), did not repeat them. Its placed database was
 identical to both clones', but the clock-tree stage's last step mirrored
 a different number of cells::
 
   [INFO DPL-0020] Mirrored 30582 instances    (both clones of the seventh run)
-  [INFO DPL-0020] Mirrored 30580 instances    (release run)
+  [INFO DPL-0020] Mirrored 30580 instances    (eighth run)
 
 A fourth session of the clock-tree stage alone, on a copy of the placed
 database in a further clone, mirrored 30,581. Every earlier line of the

@@ -545,6 +545,26 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,623 (cells 10,800.9, macros 5,822.2)
      - 2026-12-22-seventh-full-run.rst
+   * - eighth full run, make signoff THREADS=8 from a clean checkout, route stage (global route; extracted detailed route)
+     - 0829861
+     - detailed route
+     - +5.5; -59.0 extracted
+     - 0
+     - -26.9; -34.5 extracted
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-22-eighth-full-run.rst
+   * - same, final database after three ECO rounds
+     - 0829861
+     - sign-off (SIGNOFF PASS, 29 passed, release bars pass; make signoff failed on check-clocks, port registers 32.0 ps)
+     - +25.2
+     - 0
+     - +2.7
+     -
+     - 0 (router)
+     - 16,606 (cells 10,783.4, macros 5,822.2)
+     - 2026-12-22-eighth-full-run.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), and every later

@@ -124,7 +124,7 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the four-state run, the flow to placement and global route,
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
-                      # every own check and the whole sign-off run (about 3 hours on 8 threads)
+                      # every own check and the whole sign-off run (3 to 4 hours on 8 threads)
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
 make cts route eco final   # clock tree, global and detailed route, three ECO rounds, final database and GDS
 make handoff          # GDS, LEF abstract, timing models at SS and FF, netlist, SPEF, SDC

@@ -344,7 +344,6 @@ set_clock_uncertainty -hold [expr {8.0 + 25.0}] $macro_clock_pins
 repair_timing -hold -hold_margin 10 -setup_margin 0
 unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -81,7 +81,10 @@ bar_slvt
 # Hold repair keeps 5 ps of setup. With no setup margin it took one build's
 # setup from +15.1 to +0.3 ps on the estimate, and extraction then read
 # -50.8 ps on a write-crossbar register after the changed nets were routed.
-repair_timing -hold -hold_margin 10 -setup_margin 5
+# The hold margin is 15 ps. With 10, one build ended at +2.7 ps on a read
+# request input, and chip-level flat timing reads a block's hold a few ps
+# worse than the block alone.
+repair_timing -hold -hold_margin 15 -setup_margin 5
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and

@@ -53,23 +53,76 @@ proc best_master {buffer nets pins {masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_
     return $best
 }
 
+# Clock nets from a pin up to the clock port, nearest first.
+proc clock_path_nets {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength $nets] < 32} {
+        lappend nets [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# PREDICTED OFFSETS
 # The register mean moves by less than a ps with one group's move, so it
 # is measured once for each step of the balancing. A net read from SPEF
 # keeps its extracted parasitics when it is estimated again, so a new load
 # on an old clock net would not be seen. The step therefore works on
-# placement estimates of every net, and an offset is the extracted one plus
-# the change that the estimates give since the step began.
+# placement estimates of every net and predicts the extracted arrival of a
+# register from the nearest point above it whose path to the clock port is
+# unchanged: its own clock pin, or else the sinks of the lowest clock net
+# on its path that still hangs where it did. The extracted arrival there
+# is taken as measured, and the estimated delay below it is stretched by
+# the ratio of the extracted to the estimated register mean.
+# In one build a group that moved two levels up, predicted on the change
+# of its estimate alone, came out 24 to 27 ps earlier than predicted,
+# because the extraction stretch of the levels that it left was counted
+# as if they were still on its path.
+proc predicted_offset {pin} {
+    set times [clock_arrival_ps $pin core_clk]
+    set nets [clock_path_nets [sta::sta_to_db_pin [get_pins $pin]]]
+    set reference {}
+    if {[dict exists $::port_clock_sinks $pin]} {
+        set net [dict get $::port_clock_sinks $pin net]
+        if {[dict get $::port_clock_net_paths $net] eq $nets} {
+            set reference [dict get $::port_clock_sinks $pin]
+        }
+    }
+    for {set level 0} {![llength $reference] && $level < [llength $nets]} {incr level} {
+        set net [lindex $nets $level]
+        if {[dict exists $::port_clock_net_sinks $net] && [dict get $::port_clock_net_paths $net] eq [lrange $nets $level end]} {
+            set reference [dict get $::port_clock_net_sinks $net]
+        }
+    }
+    if {![llength $reference]} {
+        set reference {extracted {ss 0.0 ff 0.0} estimated {ss 0.0 ff 0.0}}
+    }
+    set offsets {}
+    foreach corner {ss ff} {
+        set stretch [dict get $::port_clock_stretch $corner]
+        set arrival [expr {[dict get $reference extracted $corner] + $stretch * ([dict get $times $corner] - [dict get $reference estimated $corner])}]
+        set mean [expr {[dict get $::port_clock_extracted_means $corner] + $stretch * ([dict get $::port_clock_means $corner] - [dict get $::port_clock_reference_means $corner])}]
+        dict set offsets $corner [expr {$arrival - $mean}]
+    }
+    return $offsets
+}
+
 proc group_offsets {pins} {
-    set means $::port_clock_means
     set early 1e9
     set late -1e9
     foreach pin $pins {
-        set times [clock_arrival_ps $pin core_clk]
-        set extracted [dict get $::port_clock_extracted $pin]
-        set reference [dict get $::port_clock_reference $pin]
-        foreach corner {ss ff} {
-            set change [expr {[dict get $times $corner] - [dict get $reference $corner] - ([dict get $means $corner] - [dict get $::port_clock_reference_means $corner])}]
-            set offset [expr {[dict get $extracted $corner] + $change}]
+        dict for {corner offset} [predicted_offset $pin] {
             set early [expr {min($early, $offset)}]
             set late [expr {max($late, $offset)}]
         }
@@ -77,22 +130,68 @@ proc group_offsets {pins} {
     return [list $early $late]
 }
 
-# Extracted offsets of the port registers, then their arrivals with every
-# net on placement estimates.
+# Extracted and estimated arrivals at every sink of every clock net above
+# the given registers, with each net's path to the clock port and the mean
+# of its sinks.
 proc port_clock_references {pins} {
-    set means [lindex [register_arrivals_ps core_clk] 1]
-    set ::port_clock_extracted {}
+    set block [ord::get_db_block]
+    set ::port_clock_net_paths {}
     foreach pin $pins {
-        set times [clock_arrival_ps $pin core_clk]
-        dict set ::port_clock_extracted $pin [dict map {corner time} $times { expr {$time - [dict get $means $corner]} }]
+        set nets [clock_path_nets [sta::sta_to_db_pin [get_pins $pin]]]
+        for {set level 0} {$level < [llength $nets]} {incr level} {
+            dict set ::port_clock_net_paths [lindex $nets $level] [lrange $nets $level end]
+        }
+    }
+
+    set ::port_clock_extracted_means [lindex [register_arrivals_ps core_clk] 1]
+    set ::port_clock_sinks {}
+    foreach name [dict keys $::port_clock_net_paths] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock]} continue
+            set sink [iterm_name $iterm]
+            set times [clock_arrival_ps $sink core_clk]
+            if {![dict size $times]} continue
+            dict set ::port_clock_sinks $sink [dict create net $name extracted $times]
+        }
     }
 
     estimate_parasitics -placement
     set ::port_clock_reference_means [lindex [register_arrivals_ps core_clk] 1]
-    set ::port_clock_reference {}
-    foreach pin $pins {
-        dict set ::port_clock_reference $pin [clock_arrival_ps $pin core_clk]
+    foreach sink [dict keys $::port_clock_sinks] {
+        set times [clock_arrival_ps $sink core_clk]
+        if {[dict size $times]} {
+            dict set ::port_clock_sinks $sink estimated $times
+        } else {
+            dict unset ::port_clock_sinks $sink
+        }
     }
+
+    set ::port_clock_net_sinks {}
+    foreach name [dict keys $::port_clock_net_paths] {
+        set extracted {}
+        set estimated {}
+        dict for {sink record} $::port_clock_sinks {
+            if {[dict get $record net] ne $name} continue
+            foreach corner {ss ff} {
+                dict lappend extracted $corner [dict get $record extracted $corner]
+                dict lappend estimated $corner [dict get $record estimated $corner]
+            }
+        }
+        if {![dict size $extracted]} continue
+        dict set ::port_clock_net_sinks $name [dict create \
+            extracted [dict map {corner values} $extracted { lindex [stats $values] 1 }] \
+            estimated [dict map {corner values} $estimated { lindex [stats $values] 1 }]]
+    }
+
+    # Stretch of the tree from the estimate to the extraction
+    set ::port_clock_stretch {}
+    foreach corner {ss ff} {
+        set ratio [expr {[dict get $::port_clock_extracted_means $corner] / [dict get $::port_clock_reference_means $corner]}]
+        dict set ::port_clock_stretch $corner [expr {min(1.5, max(1.0, $ratio))}]
+    }
+    puts [format "eco: %d clock sinks on %d nets above the port registers, extraction stretch %.2f at SS and %.2f at FF" \
+        [dict size $::port_clock_sinks] [dict size $::port_clock_net_sinks] \
+        [dict get $::port_clock_stretch ss] [dict get $::port_clock_stretch ff]]
 }
 
 # PORT REGISTER CLOCKS ON EXTRACTED PARASITICS

@@ -1,6 +1,15 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 load_design $build_dir/cts.odb
+
+# MIRRORING
+# Cells are mirrored at the start of a new session. In the clock-tree
+# session, after its detailed placement, optimize_mirroring resolved a few
+# ties differently from run to run (30,580 or 30,581 cells on one database,
+# three cells apart), and every later stage followed. On the saved
+# database it gave the same result in every session.
+optimize_mirroring
+
 read_built_constraints constraints/laholm_tess_func.sdc
 set_parasitic_models
 set_dont_use $::env(DONT_USE_CELLS)

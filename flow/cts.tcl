@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 load_design $build_dir/place.odb
+
+# MIRRORING
+# Done first in the session, for the reason given in the route stage. After
+# the placement stage's own detailed placement it mirrored a different
+# pair of cells in two clean runs of one commit.
+optimize_mirroring
+
 set sdc constraints/laholm_tess_func.sdc
 read_constraints $sdc
 unset_case_analysis [get_ports scan_en]

@@ -61,8 +61,9 @@ repair_design
 repair_timing -setup
 
 # DETAILED PLACEMENT
+# Cells are mirrored at the start of the clock-tree stage, in a new
+# session, since in this one the result varied from run to run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 

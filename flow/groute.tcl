@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 read_db $build_dir/place.odb
+
+# MIRRORING
+# As at the start of the clock-tree stage. Without it, one GCell of the
+# crossbar band overflowed here.
+optimize_mirroring
+
 read_constraints constraints/laholm_tess_func.sdc
 source $platform_dir/setRC.tcl
 

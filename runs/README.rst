@@ -565,13 +565,45 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,606 (cells 10,783.4, macros 5,822.2)
      - 2026-12-22-eighth-full-run.rst
+   * - clock-tree stage of 2ac15ed, four sessions on one placed database, DEF after each step
+     - 2ac15ed
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-23-mirroring-repeatability.rst
+   * - ninth and tenth full runs, make signoff THREADS=8 from clean checkouts, side by side, identical databases from the clock tree on; route stage (global route; extracted detailed route)
+     - ac7aaf4, 9217de1
+     - detailed route
+     - +5.7; -27.5 extracted
+     - 0
+     - -30.9; -35.5 extracted
+     - 0 / 0
+     - 0 (router)
+     -
+     - 2026-12-23-ninth-and-tenth-runs.rst
+   * - same, final database after three ECO rounds
+     - ac7aaf4, 9217de1
+     - sign-off (SIGNOFF FAIL, 28 passed; failed: record, on setup slack moved by 26.9 ps; every own script passed, port registers 25.9 ps)
+     - +11.3
+     - 0
+     - +2.0
+     -
+     - 0 (router)
+     - 16,764 (cells 10,942.5, macros 5,822.2)
+     - 2026-12-23-ninth-and-tenth-runs.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
---record`` on the seventh run's final database (f49f5ca), and every later
-sign-off run compares its main figures with it.
+--record`` on the seventh run's final database (f49f5ca), with its two
+slack figures written again by ``--only slack --record`` on the ninth
+run's (ac7aaf4). Every later sign-off run compares its main figures with
+it.
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
-of the seventh run's placed and final databases (f49f5ca), scaled to 1,000
+of the tenth run's placed and final databases (9217de1), scaled to 1,000
 pixels and 256 colours with ImageMagick's ``convert``.
 
 Surviving mutants

@@ -13,10 +13,10 @@ interface specification. These notes cover what the chip must provide and
 what its users must keep to.
 
 Every figure below names the run that made it. These are the figures of
-the seventh run. Its database passed every own script, the own clock check
-among them (macro clock lead 35.3 ps at SS, port registers at most 20.6 ps
-from the mean), and every sign-off check but the run record, which was then
-renewed from it.
+the tenth run. Its database passed every check script of the flow, the clock
+check among them (macro clock lead 42.5 ps at SS, port registers at most
+25.9 ps from the mean), and every sign-off check but the run record. The
+ninth run (ac7aaf4) left a byte-identical final database.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +24,17 @@ renewed from it.
 
    * - Run
      - What it is
-   * - seventh run
-     - the sign-off report of the seventh full run's final database after
+   * - tenth run
+     - the sign-off report of the tenth full run's final database after
        its third ECO round, in modes ``func`` and ``shift`` at SS, TT and
-       FF. The run was started from a clean checkout at f49f5ca with an
-       empty build folder and ran ``make signoff THREADS=8`` once without a
-       stop, with three ECO rounds, the first at a 15 ps setup margin and
-       the second and third at a 50 ps setup margin.
-   * - seventh views run
-     - ``make handoff`` on the final database of the seventh run, with the
-       comparison of each timing model against the block
+       FF. The run was started from a clean checkout at 9217de1, with an
+       empty build folder, and ran
+       ``make signoff THREADS=8`` once without a stop, with three ECO
+       rounds, the first at a 15 ps setup margin and the second and third
+       at a 50 ps setup margin.
+   * - tenth views run
+     - ``make handoff`` on the final database of the tenth run, within the
+       same run, with the comparison of each timing model against the block
 
 
 Hand-off views
@@ -133,42 +134,42 @@ clock pin, with the 5% derates.
      - Run
    * - ``core_clk``
      - SS
-     - 430.2
-     - 20.6 (44.5)
-     - 334.5 / 443.6
-     - 317.8 / 465.8
-     - seventh run, seventh views run
+     - 438.5
+     - 25.9 (44.5)
+     - 338.1 / 448.9
+     - 321.2 / 471.4
+     - tenth run, tenth views run
    * - ``core_clk``
      - TT
-     - 332.9
-     - 15.8 (44.5)
-     - 266.0 / 351.0
-     - 252.7 / 368.6
-     - seventh run, seventh views run
+     - 339.8
+     - 21.8 (44.5)
+     - 269.4 / 355.1
+     - 256.0 / 372.8
+     - tenth run, tenth views run
    * - ``core_clk``
      - FF
-     - 277.9
-     - 13.5 (44.5)
-     - 226.2 / 297.4
-     - 214.9 / 312.3
-     - seventh run, seventh views run
+     - 284.1
+     - 20.0 (44.5)
+     - 229.4 / 300.5
+     - 217.9 / 315.5
+     - tenth run, tenth views run
    * - ``fabric_clk``
      - SS
-     - 71.7
+     - 71.1
      - 3.8 (100)
-     - 56.1 / 67.0
-     - 53.3 / 70.4
-     - seventh run, seventh views run
+     - 55.7 / 66.8
+     - 52.9 / 70.1
+     - tenth run, tenth views run
    * - ``fabric_clk``
      - FF
-     - 43.3
-     - 3.1 (100)
-     - 35.0 / 42.7
-     - 33.3 / 44.9
-     - seventh run, seventh views run
+     - 43.0
+     - 3.2 (100)
+     - 34.7 / 42.6
+     - 33.0 / 44.8
+     - tenth run, tenth views run
 
-The worst clock-pin slew at TT is 51.3 ps, against sign-off's limit of
-60 ps (seventh run).
+The worst clock-pin slew at TT is 49.6 ps, against sign-off's limit of
+60 ps (tenth run).
 
 Port budgets count from the mean arrival of the named clock at the block's
 port registers. The chip tree must deliver ``core_clk`` to the block and to
@@ -250,16 +251,20 @@ tail ANDed with ``scan_en`` and constant 0 while ``scan_en`` is low. The read
 data returns 5 cycles after the request at the pins, against the 6 cycles
 that the primitive engine's fetch pipeline allows.
 
-In the seventh run, sign-off found every output path within its budget in
-``func``. The worst output setup slack is 121.2 ps at SS (``patch_ready``)
-and the worst output hold slack 29.9 ps at FF (``index_data[84]``). Setup
-at SS is met with 38.2 ps of slack on the worst path, which runs from the
-read request's ``slot[24]`` register to its ``conflict`` register. The
-worst hold slack of the whole block at SS, 28.7 ps, is between two write
-crossbar registers. In ``shift``, hold is met at every corner, and the
-worst at SS is 28.7 ps on the same path and 30.0 ps on a scan input
-(``scan_in[7]``). The scan inputs therefore need no more than their
-budgets.
+In the tenth run, sign-off found every output path within its budget in
+``func``. The worst output setup slack is 121.4 ps at SS (``patch_ready``)
+and the worst output hold slack 30.0 ps at FF (``index_data[135]``). Setup
+at SS is met with 11.3 ps of slack on the worst path, which runs from the
+segmented scan's ``wr_base[4]`` register to the write crossbar's
+``bank_write_address[77]`` register. The worst hold slack of the whole
+block at SS, 28.7 ps, is from the read request's ``slot[28]`` register to
+the scan input of its ``pending[5]`` register. At FF the worst hold slack
+is 2.0 ps, on the scan input of ``slot[5]`` from ``slot[65]`` in the same
+registers, so chip-level flat timing, which can read a block's hold a few
+ps worse than the block alone, must be checked there. In ``shift``, hold is met at
+every corner, and the worst at SS is 28.7 ps on the same path and 45.7 ps
+on a scan input (``scan_in[7]``). The scan inputs therefore need no more
+than their budgets.
 
 
 Timing models against the block
@@ -288,39 +293,39 @@ in ps.
      - Run
    * - ``func``
      - SS
-     - -36.7 to -6.0
-     - -28.9 to -5.9
-     - +0.2 to +2.9
-     - +6.7 to +29.7
-     - seventh views run
+     - -36.7 to -6.8
+     - -30.4 to -6.3
+     - +0.2 to +3.2
+     - +6.7 to +30.4
+     - tenth views run
    * - ``func``
      - TT
-     - -27.4 to -4.2
-     - -22.0 to -4.4
-     - +0.1 to +1.9
-     - +4.5 to +21.9
-     - seventh views run
+     - -27.6 to -4.8
+     - -23.9 to -4.6
+     - +0.1 to +2.1
+     - +4.6 to +22.3
+     - tenth views run
    * - ``func``
      - FF
-     - -22.2 to -3.4
-     - -18.9 to -3.5
-     - +0.1 to +1.3
-     - +3.4 to +17.0
-     - seventh views run
+     - -22.6 to -3.9
+     - -19.7 to -3.7
+     - +0.1 to +1.5
+     - +3.4 to +17.5
+     - tenth views run
    * - ``shift``
      - SS
-     - -36.7 to -6.0
-     - -29.8 to -5.9
-     - +0.2 to +2.9
-     - +6.7 to +29.7
-     - seventh views run
+     - -36.7 to -6.9
+     - -30.4 to -6.3
+     - +0.2 to +3.2
+     - +6.7 to +30.4
+     - tenth views run
    * - ``shift``
      - FF
-     - -22.2 to -3.4
-     - -20.0 to -3.5
-     - +0.1 to +1.3
-     - +3.4 to +17.0
-     - seventh views run
+     - -22.6 to -3.9
+     - -20.2 to -3.7
+     - +0.1 to +1.5
+     - +3.4 to +17.5
+     - tenth views run
 
 A few arcs in ``func``, block and model, in ps:
 
@@ -336,53 +341,53 @@ A few arcs in ``func``, block and model, in ps:
      - Run
    * - ``vreq_slot[10]`` setup
      - SS
-     - -167.3
-     - -196.0
-     - -28.7
-     - seventh views run
+     - -160.5
+     - -190.9
+     - -30.4
+     - tenth views run
    * - ``vreq_slot[10]`` setup
      - FF
-     - -140.9
-     - -159.0
-     - -18.1
-     - seventh views run
+     - -143.9
+     - -163.2
+     - -19.3
+     - tenth views run
    * - ``vrd_data[140]`` clock-to-output, late
      - SS
-     - 557.8
-     - 558.2
+     - 563.2
+     - 563.6
      - +0.4
-     - seventh views run
+     - tenth views run
    * - ``vrd_data[140]`` clock-to-output, early
      - FF
-     - 312.3
-     - 320.3
+     - 316.6
+     - 324.6
      - +8.0
-     - seventh views run
+     - tenth views run
    * - ``core_clk`` insertion, min
      - SS
-     - 317.8
-     - 334.5
-     - +16.7
-     - seventh views run
+     - 321.2
+     - 338.1
+     - +16.9
+     - tenth views run
    * - ``core_clk`` insertion, max
      - SS
-     - 465.8
-     - 443.6
-     - -22.2
-     - seventh views run
+     - 471.4
+     - 448.9
+     - -22.4
+     - tenth views run
 
 The models are optimistic on every setup and hold check and on every early
-clock-to-output, and a late clock-to-output is at most 2.9 ps above the
-block's (seventh views run). The writer leaves the block's derates out of
+clock-to-output, and a late clock-to-output is at most 3.2 ps above the
+block's (tenth views run). The writer leaves the block's derates out of
 the models, and the chip's derates stretch the model's delay arcs but not
 its setup and hold checks. Each output also has one clock-to-output arc,
 which the chip then reads early and late by its derates alone. Where a chip
 timing closes on the models, it must keep at least these margins at the
-block's pins (SS, seventh views run):
+block's pins (SS, tenth views run):
 
-* 37 ps of setup and 29 ps of hold at the inputs
-* 30 ps of hold at ``scan_in`` in ``shift``
-* 30 ps of hold at the outputs
+* 37 ps of setup and 31 ps of hold at the inputs
+* 31 ps of hold at ``scan_in`` in ``shift``
+* 31 ps of hold at the outputs
 
 The setup and hold arcs are single values at a sharp input edge, so a slow
 edge from a chip driver is not seen inside the block. Timing the block's
@@ -407,29 +412,29 @@ with both clocks at speed), in mW:
    * - register files (22 macros)
      - 55.4
      - 664
-     - seventh run
+     - tenth run
    * - clock tree
      - 11.6
      - 140
-     - seventh run
+     - tenth run
    * - registers
      - 16.0
      - 192
-     - seventh run
+     - tenth run
    * - combinational logic
-     - 18.6
-     - 223
-     - seventh run
+     - 18.9
+     - 227
+     - tenth run
    * - total
-     - 101.6
-     - 1,219
-     - seventh run
+     - 101.9
+     - 1,223
+     - tenth run
    * - leakage, within the total
      - 2.9
      - 35
-     - seventh run
+     - tenth run
 
-That is 145 mA per rail for one instance at 0.7 V, and 1.74 A for 12. The
+That is 146 mA per rail for one instance at 0.7 V, and 1.75 A for 12. The
 register-file figures rest on the power that the requirements give each
 macro (2.5 mW for a 128x64 and 1.0 mW for a 32x46), so they and the total
 are estimates. In the first full run from a clean checkout (RTL ad7db71),
@@ -460,12 +465,12 @@ above.
      - 1.05% (7.36 mV)
      - (64.7, 68.9) um, at ``hold6910``
      - 0.95% (6.64 mV)
-     - seventh run
+     - tenth run
    * - ``VSS``
-     - 0.96% (6.73 mV)
+     - 0.96% (6.71 mV)
      - (112.3, 68.6) um, at ``macro_clock_pair_buf_9``
-     - 1.04% (7.27 mV)
-     - seventh run
+     - 1.04% (7.29 mV)
+     - tenth run
 
 The block's grid takes about half of the limit on each rail, and the rest
 is left to the chip grid. These are estimates, because the register files'
@@ -495,12 +500,12 @@ pin along each edge.
      - 958
      - M5, M7
      - 0.254 um (on the track of each pin's layer)
-     - seventh views run
+     - tenth views run
    * - west
      - 107
      - M4, M6
      - 0.576 um
-     - seventh views run
+     - tenth views run
 
 The exact order is in the Laholm-TESS design plan, section Pin plan, and
 every pin's place and centre is in ``laholm_tess_pins.tsv``. ``make
@@ -517,7 +522,7 @@ The north and east edges abut other cluster blocks and carry no pins. The
 abstract obstructs the whole outline on M1 to M7, where the block routes its
 signals, and the block's own M8 straps (22 for each rail, 1.6 um wide,
 running east to west, with the two rails alternating 2.7 um apart), as the
-abstract of the seventh views run holds them. M9 carries only the supply
+abstract of the tenth views run holds them. M9 carries only the supply
 pins.
 
 The chip may run only power over the block, and only on M9, because the
@@ -575,15 +580,15 @@ functional use. Shift runs at 100 MHz.
    * - 0 to 6
      - ``core_clk``
      - 1,375 or 1,376 each
-     - seventh run, scan shift on the final database
+     - tenth run, scan shift on the final database
    * - 7
      - ``fabric_clk``
      - 88
-     - seventh run, scan shift on the final database
+     - tenth run, scan shift on the final database
 
 No chain crosses a clock domain, so no lock-up latch is needed. The chains
 hold 9,718 flops, and a full load takes 1,376 shift cycles, 13.8 us at
-100 MHz. In the seventh run, ``shift`` timing at SS has 388 ps of setup
+100 MHz. In the tenth run, ``shift`` timing at SS has 379.3 ps of setup
 slack and 28.7 ps of hold slack (see Port budgets).
 
 
@@ -608,7 +613,7 @@ What the chip and its users must do
 What was run on the views
 =========================
 
-In the seventh views run, each model was read back with the abstract in a
+In the tenth views run, each model was read back with the abstract in a
 wrapper netlist, linked and timed, and every arc was compared with the
 block as above. The resolved SDCs were checked to source nothing, and the
 pin table was checked against the order and the abstract.
@@ -621,7 +626,7 @@ worst hold of 15.8 ps against sign-off's 18.4 ps. The hold difference was
 not traced.
 The resolved SDC's reference register is picked for SS and FF together,
 where sign-off picks one for each corner alone, and that moves input hold
-by a few ps. This read was not repeated on the seventh run's database.
+by a few ps. This read was not repeated on the tenth run's database.
 
 Not yet run on the views: a chip-level read of the physical netlist against
 the GDS (layout versus schematic), a chip-level place and route with the

@@ -94,6 +94,12 @@ Closed:
   passes.
 * Hand-off views and the pin check (`make handoff`), built in every full
   run.
+* `signoff run --release` on the tenth run's database, with the checkout
+  at dc46dc1: SIGNOFF PASS, 29 passed, the record among them.
+* CI (`bash .ci/run`, empty home) passes at 79b838f: 5 passed, 0 failed,
+  13 min. CI's global route mirrors the placed cells first (33ef768),
+  since without it one crossbar-band GCell overflowed there once the
+  placement stage stopped mirroring.
 
 Open:
 
@@ -103,11 +109,6 @@ Open:
   a few ps worse. The ECO rounds repair hold to 15 ps on estimates of the
   changed nets, and extraction read those 12 to 13 ps worse.
 * Setup at SS is +11.3 ps, 39 ps under the last ECO round's estimate.
-* CI (`bash .ci/run`) with an empty home: the placement stage without
-  mirroring (9217de1) overflowed one crossbar-band GCell in CI's global
-  route, fixed in 33ef768 (mirroring first in that stage as well), which
-  `make signoff` does not read.
-
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the

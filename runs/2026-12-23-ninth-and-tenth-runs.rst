@@ -113,8 +113,13 @@ What is open
 
 * Hold at FF is +2.0 ps, on the scan path of the request registers. It
   passes sign-off, but it leaves less than the few ps by which chip-level
-  flat timing can read a block's hold worse. The ECO rounds' hold repair
-  works on estimates of the changed nets, and extraction read those
-  12 to 13 ps worse.
+  flat timing can read a block's hold worse. On the tenth run's extracted
+  database at FF, ``slot[65]`` is clocked at 266.7 ps through
+  ``clkbuf_5_17_0`` and ``slot[5]`` at 321.7 ps through ``clkbuf_5_16_0``
+  and ``clknet_leaf_515``, one of the late groups that round 1 moved,
+  while the data hop is a bare QN to SI wire of 3.3 ps. The 55 ps of skew
+  between two neighbours in one chain is larger once extracted than on
+  the estimate that the rounds repaired hold against, by the same stretch
+  that the port-clock step allows for.
 * Setup at SS is +11.3 ps. The last round's estimate was 39 ps above its
   extraction.

@@ -16,7 +16,8 @@ Every figure below names the run that made it. These are the figures of
 the tenth run. Its database passed every check script of the flow, the clock
 check among them (macro clock lead 42.5 ps at SS, port registers at most
 25.9 ps from the mean), and every sign-off check but the run record. The
-ninth run (ac7aaf4) left a byte-identical final database.
+ninth run (ac7aaf4) and the eleventh run (dc46dc1, release 1.0) left
+byte-identical final databases, so these are also the release's figures.
 
 .. list-table::
    :header-rows: 1

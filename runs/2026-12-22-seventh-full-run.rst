@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Seventh full run: every check passed but the record
-==================================================
+===================================================
 
 The seventh run is the first clean run of the 5-cycle read path (8e8e0ce),
 of the ECO rounds without the second layer reserve and of the port-clock

@@ -75,6 +75,10 @@ since without it one GCell of the crossbar band overflowed there.
      - equal
      - equal
      - equal
+   * - eleventh run (dc46dc1) against the tenth
+     - equal
+     - equal
+     - equal
 
 The ninth run's placement stage happened to resolve the tie as a new
 session does, so it matched the tenth run from there on. The probe

@@ -595,6 +595,16 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,764 (cells 10,942.5, macros 5,822.2)
      - 2026-12-23-ninth-and-tenth-runs.rst
+   * - eleventh full run, release 1.0, make signoff THREADS=8 from a clean checkout, final database byte-identical to the tenth run's
+     - dc46dc1
+     - sign-off (SIGNOFF PASS, 29 passed; make signoff: every check passed)
+     - +11.3
+     - 0
+     - +2.0
+     -
+     - 0 (router)
+     - 16,764 (cells 10,942.5, macros 5,822.2)
+     - 2026-12-23-eleventh-run-release.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two

@@ -33,8 +33,7 @@ runs/2026-12-23-eleventh-run-release.rst), ended:
 and `signoff run --release` on its database also gave SIGNOFF PASS, 29
 passed. Its placed, clock-tree and final databases are byte-identical to
 the tenth run's (9217de1, runs/2026-12-23-ninth-and-tenth-runs.rst), so
-the table's figures, read from the tenth run's reports, are the
-release's.
+the table gives the figures of both runs.
 
 RTL freeze: ad7db71. Two read-port changes came after it, each with a
 sign-off report as its reason: the reset moved into the output register
@@ -44,25 +43,25 @@ The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | tenth run, 9217de1 |
-| read latency, farthest bank | at most 6 cycles | 5 cycles (`bench_max_read_latency_cycles`) on the RTL, and 5 cycles (`FIGURE read_latency_cycles`) in each `banks` run on the synthesized and final netlists | tenth run, 9217de1 |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | tenth run, 9217de1 |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | tenth run, 9217de1 |
-| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | tenth run, 9217de1 |
-| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed in the final database | tenth run, 9217de1 |
-| setup, every mode and corner | no negative slack | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | tenth run, 9217de1 |
-| hold, every mode and corner | no negative slack | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | tenth run, 9217de1 |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | tenth run, 9217de1 |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | tenth run, 9217de1 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | tenth run, 9217de1 |
-| SLVT share | at most 25% | 0.4% of 78,842 cells | tenth run, 9217de1 |
-| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | tenth run, 9217de1 |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; the route stage and every ECO round end with 0 router violations | tenth run, 9217de1 |
-| crossings, structure, equivalence | pass | pass | tenth run, 9217de1 |
-| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | tenth run, 9217de1 |
-| scan shift through every chain | every chain shifts | pass: 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | tenth run, 9217de1 |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | tenth run, 9217de1 |
-| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | tenth run, 9217de1 |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| read latency, farthest bank | at most 6 cycles | 5 cycles (`bench_max_read_latency_cycles`) on the RTL, and 5 cycles (`FIGURE read_latency_cycles`) in each `banks` run on the synthesized and final netlists | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed in the final database | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| setup, every mode and corner | no negative slack | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| hold, every mode and corner | no negative slack | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| SLVT share | at most 25% | 0.4% of 78,842 cells | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; the route stage and every ECO round end with 0 router violations | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| crossings, structure, equivalence | pass | pass | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| scan shift through every chain | every chain shifts | pass: 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
+| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
 | run record | sign-off's record, within 2% | pass (17 of 17); the tenth run failed it on setup slack (11.3 against 38.2 ps) before it was renewed in dc46dc1 | eleventh run, dc46dc1 |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.3% at floorplan | frozen at ad7db71 |
 

@@ -18,7 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
 
-.PHONY: all views synth floorplan place groute image image-final check ci-flow cts route eco final handoff scan-shift four-state \
+.PHONY: all views synth floorplan place groute image image-final image-release check ci-flow cts route eco final handoff scan-shift four-state \
 	check-final check-clocks signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -91,6 +91,14 @@ $(BUILD_DIR)/groute.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/groute.tcl flo
 
 image: $(BUILD_DIR)/place.png
 image-final: $(BUILD_DIR)/final.png
+image-release: $(BUILD_DIR)/release.png
+
+# The README's picture: macros, placed cells and the M8/M9 mesh, without
+# signal wiring.
+$(BUILD_DIR)/release.png: $(call stamp,$(BUILD_DIR)/final.odb flow/image_release.tcl)
+	mkdir -p -m 700 $(BUILD_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
+		openroad -no_init -no_splash -gui -exit flow/image_release.tcl 2>&1 | tee $(BUILD_DIR)/logs/image_release.log
 
 $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png: $(BUILD_DIR)/%.png: $(call stamp,$(BUILD_DIR)/%.odb flow/image.tcl)
 	mkdir -p -m 700 $(BUILD_DIR)/runtime
@@ -135,9 +143,21 @@ $(BUILD_DIR)/eco_2.odb: $(call stamp,$(BUILD_DIR)/eco_1.odb $(BUILD_DIR)/eco_1.s
 	ECO_SOURCE=eco_1 ECO_STAGE=eco_2 ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_2.log
 	$(call eco_route,eco_2)
 
+ifndef ECO_START
 $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_DEPS))
 	ECO_SOURCE=eco_2 ECO_STAGE=eco ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 	$(call eco_route,eco)
+else
+# ECO 1 in its own folder (see the end of this file): the flag's gate edits
+# and the hold repair on the 1.0 final database, in one session with the
+# incremental global route, then the 1.0 detailed route and final stage.
+$(BUILD_DIR)/eco_global.odb: $(call stamp,$(ECO_START).odb $(ECO_START)_ss.spef $(ECO_START)_ff.spef flow/eco1.tcl $(ECO_DEPS)) $(VIEWS)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(OPENROAD) flow/eco1.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco1.log
+
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco_route.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
+	$(call eco_route,eco)
+endif
 
 $(BUILD_DIR)/final.odb: $(call stamp,$(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/final.log
@@ -150,7 +170,7 @@ $(BUILD_DIR)/klayout.lyt:
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/gds_check.py
+$(BUILD_DIR)/final.gds: $(call stamp,$(BUILD_DIR)/final.def flow/gds_check.py) $(BUILD_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=laholm_tess -rd in_def=$(BUILD_DIR)/final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
@@ -247,10 +267,21 @@ check-final: $(BUILD_DIR)/final.odb
 check-clocks: $(BUILD_DIR)/final.odb scripts/check_clocks.tcl flow/clock_report.tcl
 	$(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_clocks.log
 
+# DEF DIGESTS
+# The placed, clock-tree and final DEF of 1.0, so that a rebuild can be
+# compared with the release byte for byte.
+.PHONY: def-digests
+def-digests: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/views_work
+	for stage in place cts; do DEF_STAGE=$$stage $(OPENROAD) scripts/stage_def.tcl > $(BUILD_DIR)/logs/def_$$stage.log 2>&1 || exit 1; done
+	cd $(BUILD_DIR) && sha256sum views_work/place.def views_work/cts.def final.def | tee reports/def_sha256.txt
+
 # SIGN-OFF
-# Every own check and the whole sign-off run, each run even when another
-# failed, so that one pass gives every result. The target fails if any did.
+# Every own check and the whole sign-off run of 1.0, then the ECO, its own
+# checks and its sign-off run, each run even when another failed, so that
+# one pass gives every result. The target fails if any did.
 SIGNOFF_CHECKS := check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb"
+ECO1_CHECKS := eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
 signoff: final handoff
 	@failed=""; \
 	for target in $(SIGNOFF_CHECKS); do \
@@ -259,8 +290,71 @@ signoff: final handoff
 	signoff run signoff/laholm_tess.toml -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/logs/signoff.log || failed="$$failed signoff-verdict"; \
+	$(MAKE) --no-print-directory def-digests || failed="$$failed def-digests"; \
+	if $(MAKE) --no-print-directory eco-synth eco1-handoff; then \
+		for target in $(ECO1_CHECKS); do \
+			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+		done; \
+		signoff run signoff/laholm_tess_eco1.toml -j $(THREADS) 2>&1 | tee $(ECO_FLOW)/logs/signoff.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff-eco1"; \
+		grep -q '^SIGNOFF PASS' $(ECO_FLOW)/logs/signoff.log || failed="$$failed signoff-eco1-verdict"; \
+	else \
+		failed="$$failed eco1"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
+# ECO 1, RELEASE 1.1
+# The 1.0 sources and flow stay as they are, and the rules above rebuild the
+# 1.0 final database. The patches in eco/ are applied to copies under
+# build/eco/src. The ECO's database is made in build/eco/flow by this file
+# again, with BUILD_DIR set to that folder and ECO_START naming the 1.0
+# final database and its extraction.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_TESTS := registers:release_flag
+ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_FLOW)/views ECO_START=$(BUILD_DIR)/final
+
+.PHONY: eco-sources eco-synth eco1 eco1-handoff eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(HASH_DIR)/rtl_files.list $(call stamp,$(RTL_FILES) tb/laholm_tess_tb.sv design.json $(ECO_PATCHES) eco/patched_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$file || exit 1; done
+	python3 eco/patched_design.py design.json $(ECO_SRC) $@ $(ECO_TESTS:%=--append %)
+
+# The patched RTL is synthesized by the 1.0 rule, for the equivalence check
+# against the ECO's netlist.
+eco-synth: eco-sources
+	$(ECO_MAKE) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" $(ECO_FLOW)/synth.v
+
+eco1: final
+	$(ECO_MAKE) final
+
+eco1-handoff: eco1
+	$(ECO_MAKE) handoff image-release
+
+# The repaired hold endpoints on the ECO's extraction against the estimate.
+eco1-report: eco1
+	BUILD_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_FLOW)/views $(OPENROAD) flow/eco1_report.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco1_report.log
+
+eco1-check-final: eco1
+	CHECK_DB=$(ECO_FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/logs/check_final.log
+
+eco1-check-clocks: eco1
+	CHECK_DB=$(ECO_FLOW)/final.odb CHECK_SPEF=$(ECO_FLOW)/final $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(ECO_FLOW)/logs/check_clocks.log
+
+eco1-four-state: eco-sources
+	mkdir -p build/dft
+	FOUR_STATE_WORK=build/dft/eco1_four_state scripts/four_state.sh $(ECO_SRC)/rtl 2>&1 | tee build/dft/eco1_four_state.log
+
+eco1-scan-shift: eco1
+	mkdir -p build/dft
+	python3 scripts/scan_shift.py --odb $(ECO_FLOW)/final.odb --work build/dft/eco1_scan_shift 2>&1 | tee build/dft/eco1_scan_shift.log
+
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR)

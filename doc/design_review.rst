@@ -292,3 +292,77 @@ bank, a 12-entry index write touches at most 4 words in 4 banks, the bank row
 fits in about 190 um, the south pins fit the edge on M5 and M7, the read
 stages fit the period at SS, and the port-skew limit is the larger of 5% of
 the period and 30 ps.
+
+ECO 1, release 1.1
+==================
+
+The ECO's plan was reviewed in the same way before any work on it, against
+the requirements, the whole plan, the sign-off command's rules for frozen,
+equivalence and lock checks, and the kit's cell views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A sign-off configuration for the ECO that held its own hold and
+       setup goals was checked by the lock only for its files and pending
+       rows, so its goals could be changed freely.
+     - medium
+     - The ECO's limits (the 1.0 limits with hold at least 6 ps and setup
+       at least 10 ps) are a locked file, which the ECO's configuration
+       includes.
+     - ``signoff lock``, and ``signoff run signoff/laholm_tess_eco1.toml
+       --only lock,design,bench`` in CI
+   * - E2
+     - Core reset alone in mid-traffic with the engine not reset: in the
+       first cycle after the reset the engine releases up to slot 108, which
+       is not live, so the release is dropped, counted and sets the flag,
+       and software would blame the engine.
+     - medium
+     - The specification states that releases across a core reset alone
+       set the flag, that software clears it once both sides are out of
+       reset, and that a fabric reset alone leaves flag and count as they
+       are.
+     - ``+test=release_flag``, its E2 and fabric reset phases
+   * - E3
+     - Hold buffers take setup below 10 ps, and upsizing a BUFx2 to a BUFx4
+       against an abutting neighbour moves a 1.0 cell in legalization or
+       overlaps it.
+     - medium
+     - A 1.0 cell changes only in Vt or to a cell that fits at its own
+       origin. The ECO stage stops before routing if any 1.0 cell moved.
+     - the ECO stage's count of moved 1.0 cells, and sign-off's frozen
+       check (cells_moved 0)
+   * - E4
+     - The engine breaks the release rule in the cycle of the write to
+       RELEASE_ERROR_COUNT. With the clear winning, count and flag both
+       stay 0 and the break is never seen.
+     - low
+     - The set wins over the clear for the flag, and the counter keeps its
+       1.0 behaviour, so in that cycle the flag reads 1 and the count 0.
+     - ``+test=release_flag``, its E4 sweep of the release across the
+       write
+   * - E5
+     - The flag flop on the nearest ungated leaf can land on a macro's early
+       tap, about 50 ps ahead at SS and 28 ps at FF, which costs its scan
+       hop hold at FF, its set path setup at SS, and delays that macro's
+       clock.
+     - low
+     - The flag hangs on the leaf of the register bank's own event
+       register, never on a macro tap.
+     - sign-off's hold at FF and setup at SS of ``laholm_tess_eco1``, and
+       the clock check's macro lead on the ECO's database
+
+These points were worked through and found consistent: the change needs
+only added cells (the flag flop, its set and clear gates and one term at bit
+1 of the read data), the kit's scan flop serves as the flag, fill is judged
+under base layers and not under placement, the 1.0 scan hop at +2.0 ps can
+be fixed on its scan-input branch without functional setup cost, the port
+paths keep over 400 ps of setup, and the same-cycle outcomes of a core reset
+or a STATUS read against a drop are sound.

@@ -574,6 +574,15 @@ applied in order, each against the ``rel_ptr`` left by the one before. A
 taken release shows in OCCUPANCY and in the issue test ``t_rel`` cycles after
 it transfers (see Latencies).
 
+Release 1.1 adds STATUS.RELEASE_ERROR, a sticky flag beside the count. Every
+release that RELEASE_ERROR_COUNT counts also sets the flag, in the cycle in
+which the count takes it. A core reset and any write of RELEASE_ERROR_COUNT
+clear the flag. When a counted drop and that write reach the register bank
+in the same cycle, the set takes precedence for the flag and the clear for
+the count, so the flag reads 1 and the count 0 afterwards. The flag never
+returns to 0 on its own, whereas the count wraps. Software that polls STATUS
+for IDLE therefore sees a broken release rule without reading the count.
+
 The engine must keep these rules:
 
 * A slot may be released only after its read data has returned on
@@ -660,7 +669,9 @@ register is ignored and answers OKAY. A write to a counter (RW0) clears it to
      - STATUS
      - RO
      - 1
-     - [0] IDLE: patch queue, factor unit, scan window and lanes empty
+     - [0] IDLE: patch queue, factor unit, scan window and lanes empty,
+       [1] RELEASE_ERROR: a release was dropped (new in release 1.1, see
+       Release)
    * - 0x014
      - OCCUPANCY
      - RO
@@ -720,11 +731,17 @@ A core reset alone does the following:
   next vertex goes to slot 0 and its index is 0.
 * It returns every register and counter to its reset value.
 * Releases during the reset are ignored and not counted.
+* An engine that is not reset with the core keeps sending releases for the
+  slots it held. The first of them after the reset is dropped, counted and
+  sets STATUS.RELEASE_ERROR, because the reset emptied the ring. Software
+  clears the flag with a write of RELEASE_ERROR_COUNT once both sides are out
+  of reset.
 * The AHB side answers ERROR to every access while it sees the core reset.
 
 A fabric reset alone aborts the AHB access in flight. The core side
 completes or drops that access, and either is allowed. The core registers
-keep their values, and traffic on the data ports goes on undisturbed.
+keep their values, STATUS.RELEASE_ERROR and RELEASE_ERROR_COUNT included, and
+traffic on the data ports goes on undisturbed.
 
 Either reset clears both halves of the AHB bridge. Each reset is
 synchronized into the other domain and stretched there to at least four
@@ -848,6 +865,10 @@ Registers
 * A counter cleared in a cycle in which it also counts ends at 0 or at the
   count of that cycle (order free). A read returns the value of some cycle
   during the access.
+* A release dropped in the cycle in which a write of RELEASE_ERROR_COUNT
+  clears it leaves STATUS.RELEASE_ERROR set and the count at 0. A drop
+  earlier than that cycle is cleared with the count, and a later one sets
+  the flag and counts 1.
 
 AHB and resets
 --------------

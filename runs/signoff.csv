@@ -14,3 +14,18 @@ laholm_tess,setup_slack_ns,0.011298
 laholm_tess,synth_cells,64537
 laholm_tess,timed_endpoints,44350
 laholm_tess,wire_length_um,860033
+laholm_tess_eco1,bench_read_latency_cycles,5
+laholm_tess_eco1,bench_vertices_per_lane_cycle,1
+laholm_tess_eco1,cell_area_um2,10945.2
+laholm_tess_eco1,core_area_um2,30058.3
+laholm_tess_eco1,die_area_um2,30857.4
+laholm_tess_eco1,excepted_endpoints,264
+laholm_tess_eco1,exceptions,15
+laholm_tess_eco1,hold_slack_ns,0.013288
+laholm_tess_eco1,max_delays_ns,0.889
+laholm_tess_eco1,period_ns,0.889
+laholm_tess_eco1,power_mw,101.888
+laholm_tess_eco1,setup_slack_ns,0.011298
+laholm_tess_eco1,synth_cells,64444
+laholm_tess_eco1,timed_endpoints,44354
+laholm_tess_eco1,wire_length_um,863613

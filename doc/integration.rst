@@ -38,6 +38,37 @@ byte-identical final databases, so these are also the release's figures.
        same run, with the comparison of each timing model against the block
 
 
+Changes in release 1.1
+======================
+
+Release 1.1 is ECO 1 on the release 1.0 database. Its ports, pins, pin
+order, outline, placement of every 1.0 cell and the M8/M9 mesh are those of
+1.0, so a chip that has placed 1.0 takes 1.1 without change. The figures
+below come from the ECO run on the release database (scripts of 7c13784,
+runs/2026-12-23-eco1-on-release-database.rst).
+
+* STATUS[1] RELEASE_ERROR is new. It is set by every release that
+  RELEASE_ERROR_COUNT counts, cleared by a core reset and by a write of
+  RELEASE_ERROR_COUNT, and kept by a fabric reset (interface specification,
+  sections Release and Resets). Software that polls STATUS can clear it
+  once both reset domains are out of reset.
+* Hold is +13.3 ps at FF in ``func`` and ``shift`` (1.0: +2.0 ps), +21.3 ps at
+  TT and +33.7 ps at SS, on sign-off's extracted timing. That leaves the
+  4 to 6 ps that flat timing of the chip reads below the block alone. Setup
+  is unchanged at +11.3 ps at SS.
+* Scan chain 1 holds 1,377 flops (1.0: 1,376), and the chains hold 9,719
+  flops, so a full load takes 1,377 shift cycles (1.0: 1,376).
+* 25 cells were added: the flag flop, 11 gates for its set, clear and read,
+  and 13 BUFx2 hold buffers on scan inputs in the read port. No 1.0 cell was
+  moved, removed or resized, and 84 signal nets were rerouted on M2 to M7.
+* Power in the workload is 101.89 mW (1.0: 101.88 mW), and the static drop
+  is unchanged at 1.05% on VDD.
+
+The 1.1 views are written by ``make eco1-handoff`` into
+``build/eco/flow/handoff/``, in the same set and by the same scripts as the
+1.0 views below.
+
+
 Hand-off views
 ==============
 

@@ -704,3 +704,43 @@ flow through global placement, ``signoff run --early`` on the placed database,
 and the script that holds the placed design to the floorplan and scan
 targets. ``make signoff`` rebuilds from a clean checkout to
 GDS and runs the whole command and the scripts.
+
+
+ECO 1, release 1.1
+==================
+
+Release 1.0 (dc46dc1) is the frozen design. Its RTL, bench, constraints and
+flow stay as they are, so ``make`` rebuilds its databases byte for byte.
+ECO 1 is a stage on the routed 1.0 database and carries two changes.
+
+* STATUS[1] RELEASE_ERROR, a sticky flag beside RELEASE_ERROR_COUNT, as the
+  interface specification states it. The RTL and bench changes are
+  eco/rtl.patch and eco/tb.patch, which make applies to copies under
+  build/eco/src. The patched RTL is synthesized only for the equivalence
+  check against the ECO's netlist.
+* Hold of at least 6 ps in both modes at SS, TT and FF, because flat timing
+  of the block inside the chip reads its internal hold 4 to 6 ps worse than
+  the block alone. Setup at SS stays at +10 ps or more.
+
+The change needs one flop and a few gates. The flag is a scan flop on the
+ungated leaf of the register bank's event register, never on a macro's
+early tap, and it takes the event register's place in its chain. Its set
+and clear are decoded from the bridge's address, state and reset-exchange
+registers, and the read term is ORed into the next state of read data bit
+1. The new cells go into free sites next to the logic they join, with
+every 1.0 cell locked during legalization.
+
+Hold is repaired with buffers alone, on the extraction of the 1.0
+database, so only the repaired nets are estimated. Every 1.0 endpoint below
+6 ps is a scan hop with more than 700 ps of setup, so the repair costs no
+functional setup. The margin is 12 ps, twice the allowance, for the
+estimated nets. A 1.0 cell may change only in Vt or to a cell that fits at
+its own origin, and the stage stops before routing if any 1.0 cell moved.
+The changed nets are then routed by the 1.0 detailed-route stage on M2 to
+M7, so M8 and M9 stay untouched.
+
+The ECO has its own sign-off configuration, ``laholm_tess_eco1``, which
+includes the locked ECO limits and freezes ports, placement, pins, pin
+order, outline and the layers V7 to M9 against the 1.0 final database.
+``make signoff`` signs off 1.0, then builds and signs off the ECO, and runs
+the own scripts on both.

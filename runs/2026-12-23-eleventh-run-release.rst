@@ -36,4 +36,16 @@ final database)::
   four-state: PASS, checked 400 core and 177 fabric cycles, 0 unknown samples, ...
   scan-shift: PASS, 8 chains of 1375/1376/1376/1375/1376/1376/1376/88 flops (9718 in all) shifted 2880 cycles with no X (231 s)
 
-This is release 1.0, tagged ``v1.0`` on dc46dc1.
+This is release 1.0, commit dc46dc1.
+
+DEF digests
+===========
+
+So that a later rebuild can be compared with 1.0 byte for byte, the
+placed and clock-tree databases of this run were written out as DEF by
+scripts/stage_def.tcl (``read_db`` and ``write_def``, as ``make
+def-digests`` does), beside the final DEF that the flow writes::
+
+  36ba099d369fddbc4c6691be028b6dda10ba689a3a2461bd25c1b6435498b0a5  place.def
+  58f3f3f34d87c733d9e8d5b15e258e8afe42671cba5f49e1eca5cdec7c40ab72  cts.def
+  ed6c8b3e3a3c00d8b65971ed771826e69e44bde3985a2ff19caadb964fb5d037  final.def

@@ -605,16 +605,50 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,764 (cells 10,942.5, macros 5,822.2)
      - 2026-12-23-eleventh-run-release.rst
+   * - ECO 1 on the release database, first session
+     - before 7c13784
+     - flag edits; stopped in the hold repair (EST-0104)
+     - +11.3 (estimate)
+     - 0
+     - +2.0 (estimate)
+     -
+     -
+     -
+     - 2026-12-23-eco1-on-release-database.rst
+   * - same, estimator set up again after the edits
+     - before 7c13784
+     - sign-off (its netlist reader stopped on gates named as their nets)
+     - +11.3
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     -
+     - 2026-12-23-eco1-on-release-database.rst
+   * - same, gates renamed, ECO 1 for release 1.1
+     - 7c13784
+     - sign-off (laholm_tess_eco1: SIGNOFF PASS, 29 passed; every own script passed)
+     - +11.3
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - 16,767 (cells 10,945.2, macros 5,822.2)
+     - 2026-12-23-eco1-on-release-database.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two
 slack figures written again by ``--only slack --record`` on the ninth
 run's (ac7aaf4). Every later sign-off run compares its main figures with
-it.
+it. The ``laholm_tess_eco1`` rows are written by ``signoff run
+signoff/laholm_tess_eco1.toml --record`` on the ECO run's database
+(7c13784).
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
 of the tenth run's placed and final databases (9217de1), scaled to 1,000
-pixels and 256 colours with ImageMagick's ``convert``.
+pixels and 256 colours with ImageMagick's ``convert``. runs/release.png
+is flow/image_release.tcl (``make eco1-handoff``) of the ECO run's final
+database, scaled the same way.
 
 Surviving mutants
 =================

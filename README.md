@@ -11,116 +11,110 @@ the mode, clamps, watermark and counters. The block is hardened flat in
 ASAP7 at 1.125 GHz at the SS corner, with 22 register-file macros, and the
 chip carries 12 copies.
 
-![Routed layout](runs/final.png)
+![Release 1.1 layout](runs/release.png)
 
-The picture shows the final database of the tenth run (9217de1): the 16
-vertex banks in mirrored pairs across the middle of the die, the crossbar
-and port bands below them on the south edge, the index ring and the
-stacked patch queue in the north-west, the M8 and M9 supply straps, and
-the signal wiring on M2 to M7. `runs/place.png` is the same run's placed
-database.
+The picture shows the release 1.1 database without its signal wiring: the
+16 vertex banks in mirrored pairs across the middle of the die, the index
+ring and the stacked patch queue in the north-west, the placed cells with
+the crossbar columns below the bank row, and the M9 (vertical) and M8
+(horizontal, translucent) supply straps. It is flow/image_release.tcl on
+the final database of the ECO run below. `runs/final.png` is the full
+routed view of the 1.0 database (tenth run, 9217de1) and `runs/place.png`
+its placed view.
 
 ## Status
 
-**Signed off. Release 1.0 is tag `v1.0` on dc46dc1.** `make signoff
-THREADS=8` from a clean checkout of dc46dc1 with an empty build folder,
-run once without a stop (the eleventh run,
-runs/2026-12-23-eleventh-run-release.rst), ended:
+Release 1.0 (dc46dc1) is signed off. Release 1.1 is ECO 1 on the 1.0
+database: the sticky release error flag STATUS[1] RELEASE_ERROR, and hold
+repaired to the 6 ps that chip-level flat timing needs. On the release
+run's 1.0 database, the ECO's stage and `signoff run
+signoff/laholm_tess_eco1.toml --record` gave
 
-    SIGNOFF PASS laholm_tess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    make signoff: every check passed
+    SIGNOFF PASS laholm_tess_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and `signoff run --release` on its database also gave SIGNOFF PASS, 29
-passed. Its placed, clock-tree and final databases are byte-identical to
-the tenth run's (9217de1, runs/2026-12-23-ninth-and-tenth-runs.rst), so
-the table gives the figures of both runs.
+and every own script passed on the ECO's database
+(runs/2026-12-23-eco1-on-release-database.rst, scripts of 7c13784). One
+uninterrupted `make signoff` from a clean checkout, which rebuilds and
+signs off both, has not yet ended; until it has, 1.1 is not released.
 
-RTL freeze: ad7db71. Two read-port changes came after it, each with a
-sign-off report as its reason: the reset moved into the output register
-(1fe418e), and a bank address register at the end of the conflict pick
-(8e8e0ce), which makes the read latency 5 cycles.
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
+RTL freeze of 1.0: ad7db71, with two later read-port changes (1fe418e,
+8e8e0ce) that make the read latency 5 cycles. The columns give 1.0 from the
+eleventh run (make signoff from a clean checkout of dc46dc1, the release
+run; the tenth run of 9217de1 left identical databases) and 1.1 from the
+ECO run on that run's database.
 
-| target | specification | measured | run, commit |
+| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: ECO run, 7c13784 |
 |---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| read latency, farthest bank | at most 6 cycles | 5 cycles (`bench_max_read_latency_cycles`) on the RTL, and 5 cycles (`FIGURE read_latency_cycles`) in each `banks` run on the synthesized and final netlists | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed in the final database | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| setup, every mode and corner | no negative slack | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| hold, every mode and corner | no negative slack | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| SLVT share | at most 25% | 0.4% of 78,842 cells | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; the route stage and every ECO round end with 0 router violations | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| crossings, structure, equivalence | pass | pass | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| netlist against RTL | pass | sign-off's rtl check passes (7 of 7) | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| scan shift through every chain | every chain shifts | pass: 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| four-state run, no unknown control output after reset | none unknown | pass, 4 AHB accesses with the expected response | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | eleventh run, dc46dc1 (release; tenth run, 9217de1, identical) |
-| run record | sign-off's record, within 2% | pass (17 of 17); the tenth run failed it on setup slack (11.3 against 38.2 ps) before it was renewed in dc46dc1 | eleventh run, dc46dc1 |
-| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um (30,058 um2), die 247.374 x 124.740 um (30,857 um2), 50.3% at floorplan | frozen at ad7db71 |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 |
+| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors |
+| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% |
+| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed |
+| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path |
+| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS |
+| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) |
+| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells |
+| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations |
+| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL |
+| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X |
+| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL |
+| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW |
+| run record | sign-off's record, within 2% | pass (17 of 17) | written by this run (15 figures) |
+| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) |
 
-The integration notes give the tenth run's figures.
+The integration notes give the 1.0 figures of the tenth run and what 1.1
+changes.
 
 Closed:
 
 * The RTL of every unit at full size (LANES = 6), frozen at ad7db71, with
   the two read-port changes above. The 5-cycle read path has its own rows
   in the design review (R23 to R27).
-* Setup and hold in every mode and corner, slew, capacitance, port
+* 1.0 setup and hold in every mode and corner, slew, capacitance, port
   buffers, static IR drop, routing, DRC and LVS pass sign-off, after three
   ECO rounds, each on the extraction of the database before it.
-* The plan's port-register window of 30 ps: 25.9 ps in the ninth,
-  tenth and eleventh runs. The port-clock step now predicts a moved group from the
-  lowest unchanged point of its clock path, with the estimated delay below
-  it stretched to the extraction.
-* Repeatability: `optimize_mirroring` resolved a tie differently from
-  session to session after a detailed placement in the same session. It
-  now runs first in a session of its own, and the ninth, tenth and
-  eleventh runs left identical databases (runs/2026-12-23-mirroring-repeatability.rst).
-* Synthesis keeps the RTL's register names, and sign-off's rtl check
-  passes.
-* Hand-off views and the pin check (`make handoff`), built in every full
-  run.
-* Release 1.0: the eleventh run of dc46dc1 above, and `signoff run
-  --release` on its database.
-* CI (`bash .ci/run`, empty home) passes at 79b838f: 5 passed, 0 failed,
-  13 min. CI's global route mirrors the placed cells first (33ef768),
-  since without it one crossbar-band GCell overflowed there once the
-  placement stage stopped mirroring.
+* The port-register window of 30 ps: 25.9 ps in 1.0 and 1.1.
+* Repeatability: the ninth, tenth and eleventh runs left identical
+  databases (runs/2026-12-23-mirroring-repeatability.rst).
+* Release 1.0: the eleventh run of dc46dc1 and `signoff run --release` on
+  its database.
+* ECO 1 on the 1.0 database: STATUS[1] RELEASE_ERROR as specified, with
+  the review rows E1 to E5, equivalence against the patched RTL, and hold
+  at +13.3 ps at FF in both modes, above the 6 ps allowance, with setup
+  kept at +11.3 ps.
 
 Open:
 
-* Hold at FF is +2.0 ps, on a scan hop inside the read request registers.
-  It passes sign-off, but chip-level flat timing can read a block's hold
-  a few ps worse. The two registers sit 55 ps apart in clock arrival,
-  and the ECO rounds repaired hold to 15 ps on estimates that read that
-  skew smaller than the extraction does.
-* Setup at SS is +11.3 ps, 39 ps under the last ECO round's estimate.
+* One uninterrupted `make signoff` from a clean checkout that signs off
+  both `laholm_tess` and `laholm_tess_eco1`, `signoff run --release` on
+  the ECO's database, and the release of 1.1 from it.
+* Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
+  with 1.3 ps to spare.
 
-## Release 1.0
+## Releases
 
-Tag `v1.0`, commit dc46dc1, eleventh run.
+Each release is named by its commit.
 
-* Signed off by `signoff` (SIGNOFF PASS, release bars included) and by
-  every own script: setup and hold in `func` and `shift` at SS, TT and FF
-  on extracted parasitics, port budgets and port-register skew, slew,
-  capacitance, routing, static IR drop, DRC and LVS, equivalence, the
-  bench on the RTL and both netlists, coverage and mutants, scan shift and
-  the four-state run, on the frozen outline with a 5-cycle read latency.
-* Estimates: the register files have one typical timing view at every
-  corner (218 ps access, 50 ps setup and hold), and their power (2.5 and
-  1.0 mW) is the specification's figure, not a characterized one. Every
-  path through a register file, the power figure and the static drop rest
-  on them.
-* Open: hold at FF is +2.0 ps on one scan hop and setup at SS +11.3 ps,
-  both met but with less margin than chip-level flat timing may want.
-  Two mutants survive with their reasons in runs/README.rst.
+* 1.0: dc46dc1, the eleventh run. Signed off by `signoff` (SIGNOFF PASS,
+  release bars included) and by every own script: setup and hold in `func`
+  and `shift` at SS, TT and FF on extracted parasitics, port budgets and
+  port-register skew, slew, capacitance, routing, static IR drop, DRC and
+  LVS, equivalence, the bench on the RTL and both netlists, coverage and
+  mutants, scan shift and the four-state run, on the frozen outline with a
+  5-cycle read latency. Its placed, clock-tree and final DEF have sha256
+  36ba099d..., 58f3f3f3... and ed6c8b3e... (runs/2026-12-23-eleventh-run-release.rst).
+* 1.1: not yet released (see Open).
+* Estimates in both: the register files have one typical timing view at
+  every corner (218 ps access, 50 ps setup and hold), and their power (2.5
+  and 1.0 mW) is the specification's figure, not a characterized one.
+  Every path through a register file, the power figure and the static
+  drop rest on them.
 
 ## Building and testing
 
@@ -135,7 +129,8 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the four-state run, the flow to placement and global route,
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
-                      # every own check and the whole sign-off run (3 to 4 hours on 8 threads)
+                      # every own check and the whole sign-off run of 1.0, then ECO 1 and
+                      # its checks and sign-off run (about 4 hours on 8 threads)
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
 make cts route eco final   # clock tree, global and detailed route, three ECO rounds, final database and GDS
 make handoff          # GDS, LEF abstract, timing models at SS and FF, netlist, SPEF, SDC
@@ -145,7 +140,14 @@ make check-clocks     # SLVT share, insertion delay, skew, macro clock lead and 
 make scan-shift       # shift through every scan chain (SCAN_DB selects the database)
 make four-state       # four-state Icarus run: no unknown control output after reset
 make image image-final     # placed and routed pictures
+make eco1             # ECO 1 on the 1.0 final database, in build/eco/flow
+make eco1-handoff     # the 1.1 views and the README picture from the ECO's database
+make eco-synth        # synthesis of the patched RTL, for the ECO's equivalence check
 ```
+
+ECO 1 leaves the 1.0 RTL, bench and flow as they are. `make eco-sources`
+applies eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and
+signoff/laholm_tess_eco1.toml signs off the ECO's database against them.
 
 `build/` holds every generated file and is never committed. A stage reruns
 when the content of one of its inputs changes.
@@ -161,6 +163,7 @@ when the content of one of its inputs changes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `scripts/` | the ROM generator, the floorplan, clock, scan-shift and four-state checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | ECO 1: the RTL and bench patches and the patched design description |
+| `signoff/` | the sign-off configurations of 1.0 and ECO 1, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |

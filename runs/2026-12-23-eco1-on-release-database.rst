@@ -134,6 +134,15 @@ the four-state run of the patched RTL, and the scan shift
 (``8 chains of 1375/1377/1376/1375/1376/1376/1376/88 flops (9719 in all)
 shifted 2882 cycles with no X``).
 
+``signoff run signoff/laholm_tess_eco1.toml --release -j 3`` on the same
+database with the checkout at 4dbba23, in its own output folder::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS laholm_tess_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's final DEF has sha256
+cb1583f03d94d0569e8aa0c1e6213e489d78218fd5fff876a01dcc56ad548b21.
+
 What failed on the way
 ======================
 

@@ -33,7 +33,8 @@ signoff/laholm_tess_eco1.toml --record` gave
     SIGNOFF PASS laholm_tess_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 and every own script passed on the ECO's database
-(runs/2026-12-23-eco1-on-release-database.rst, scripts of 7c13784). One
+(runs/2026-12-23-eco1-on-release-database.rst, scripts of 7c13784).
+`signoff run --release` on that database also passed (30 passed). One
 uninterrupted `make signoff` from a clean checkout, which rebuilds and
 signs off both, has not yet ended; until it has, 1.1 is not released.
 
@@ -92,8 +93,8 @@ Closed:
 Open:
 
 * One uninterrupted `make signoff` from a clean checkout that signs off
-  both `laholm_tess` and `laholm_tess_eco1`, `signoff run --release` on
-  the ECO's database, and the release of 1.1 from it.
+  both `laholm_tess` and `laholm_tess_eco1`, and the release of 1.1 from
+  it.
 * Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
   with 1.3 ps to spare.
 

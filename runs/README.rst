@@ -680,3 +680,28 @@ under "Patch intake". Two survive:
 
 The earlier survivor 92, one bit of the slave's power-up age counter, went
 with the counter when the R18 fix removed it.
+
+The ECO's sign-off draws the same 50 mutants from the patched RTL and gets
+the same result, so none of them lies in the new flag logic. A second draw
+(``signoff run signoff/laholm_tess_eco1.toml --only mutants --seed 2``) as
+a probe caught 47 of 50, again with no mutant in the flag logic, and three
+survive in 1.0 logic. They have no better test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (seed 2)
+     - change
+     - status
+   * - 31
+     - lane 1's v scaler loses bit 0 of the fraction in one partial-product
+       row
+     - not analysed yet; a bench case on lane 1 that needs that row
+   * - 95
+     - the AHB side's notice_pending ignores its NOTICE_RELEASE condition
+     - not analysed yet; a core reset that arrives while the echo of the
+       previous one falls, on the fabric side
+   * - 106
+     - lane 5's aligned_valid stuck at 1
+     - not analysed yet; it may be masked downstream in every state the
+       bench reaches

@@ -97,6 +97,10 @@ Open:
   it.
 * Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
   with 1.3 ps to spare.
+* A second mutant draw (`--seed 2`), run as a probe on the patched RTL,
+  caught 47 of 50 and left three survivors in 1.0 logic without a better
+  test yet (runs/README.rst). Neither draw placed a mutant in the flag's
+  logic, which hand-made mutations of `release_flag` cover instead.
 
 ## Releases
 

@@ -44,8 +44,10 @@ Changes in release 1.1
 Release 1.1 is ECO 1 on the release 1.0 database. Its ports, pins, pin
 order, outline, placement of every 1.0 cell and the M8/M9 mesh are those of
 1.0, so a chip that has placed 1.0 takes 1.1 without change. The figures
-below come from the ECO run on the release database (scripts of 7c13784,
-runs/2026-12-23-eco1-on-release-database.rst).
+below come from the twelfth run (``make signoff`` from a clean checkout of
+7c13784, release 1.1, runs/2026-12-23-twelfth-run-release-1-1.rst), whose
+ECO database is identical to that of the ECO run on the copied release
+database (runs/2026-12-23-eco1-on-release-database.rst).
 
 * STATUS[1] RELEASE_ERROR is new. It is set by every release that
   RELEASE_ERROR_COUNT counts, cleared by a core reset and by a write of

@@ -635,6 +635,16 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,767 (cells 10,945.2, macros 5,822.2)
      - 2026-12-23-eco1-on-release-database.rst
+   * - twelfth full run, releases 1.0 and 1.1, make signoff THREADS=8 from a clean checkout; 1.0 DEFs byte-identical to the eleventh run's, ECO final DEF identical to the ECO run's
+     - 7c13784
+     - sign-off (laholm_tess and laholm_tess_eco1: SIGNOFF PASS, 29 and 30 passed; make signoff: every check passed)
+     - +11.3
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - 16,767 (cells 10,945.2, macros 5,822.2)
+     - 2026-12-23-twelfth-run-release-1-1.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two
@@ -684,24 +694,35 @@ with the counter when the R18 fix removed it.
 The ECO's sign-off draws the same 50 mutants from the patched RTL and gets
 the same result, so none of them lies in the new flag logic. A second draw
 (``signoff run signoff/laholm_tess_eco1.toml --only mutants --seed 2``) as
-a probe caught 47 of 50, again with no mutant in the flag logic, and three
-survive in 1.0 logic. They have no better test yet:
+a probe caught 47 of 50 with the bench of 7c13784, again with no mutant in
+the flag logic. Its three survivors lie in 1.0 logic:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant (seed 2)
      - change
-     - status
+     - outcome
+   * - 95
+     - the AHB side's notice_pending is set outside NOTICE_RELEASE
+     - caught since eco/tb.patch after 7c13784: after a fabric reset of 5
+       cycles or more the echo starts a second notice exchange, and an
+       access 9 cycles after the rise gets ERROR, later than ``t_fab_out``
+       allows. ``bridge_resets`` now places an access 9 and 10 cycles
+       after fabric resets of 1 to 24 cycles and expects OKAY.
    * - 31
      - lane 1's v scaler loses bit 0 of the fraction in one partial-product
        row
-     - not analysed yet; a bench case on lane 1 that needs that row
-   * - 95
-     - the AHB side's notice_pending ignores its NOTICE_RELEASE condition
-     - not analysed yet; a core reset that arrives while the echo of the
-       previous one falls, on the fabric side
+     - survives: the bit is set only for odd steps from 65 to 127, and the
+       v step is the line number, below the density, which is at most 64.
+       A lane outside the batch can hold such a step, but its value never
+       loads.
    * - 106
      - lane 5's aligned_valid stuck at 1
-     - not analysed yet; it may be masked downstream in every state the
-       bench reaches
+     - survives: a short batch then also writes lane 5's leftover data
+       into a slot that is not live, and the next batch to allocate that
+       slot overwrites it before its index leaves. Only a read of a slot
+       that is not live, whose data is unspecified, could see it.
+
+With the new bench, the seed 2 draw catches 29 of 30 and 19 of 20, and the
+default draw keeps 29 of 30 and 19 of 20 with survivors 5 and 103.

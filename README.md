@@ -18,34 +18,38 @@ The picture shows the release 1.1 database without its signal wiring: the
 ring and the stacked patch queue in the north-west, the placed cells with
 the crossbar columns below the bank row, and the M9 (vertical) and M8
 (horizontal, translucent) supply straps. It is flow/image_release.tcl on
-the final database of the ECO run below. `runs/final.png` is the full
+the final database of release 1.1. `runs/final.png` is the full
 routed view of the 1.0 database (tenth run, 9217de1) and `runs/place.png`
 its placed view.
 
 ## Status
 
-Release 1.0 (dc46dc1) is signed off. Release 1.1 is ECO 1 on the 1.0
-database: the sticky release error flag STATUS[1] RELEASE_ERROR, and hold
-repaired to the 6 ps that chip-level flat timing needs. On the release
-run's 1.0 database, the ECO's stage and `signoff run
-signoff/laholm_tess_eco1.toml --record` gave
+**Release 1.1 (7c13784) and release 1.0 (dc46dc1) are signed off.** Release
+1.1 is ECO 1 on the 1.0 database: the sticky release error flag STATUS[1]
+RELEASE_ERROR, and hold repaired to the 6 ps that chip-level flat timing
+needs. `make signoff THREADS=8` from a clean checkout of 7c13784 with an
+empty build folder, run once without a stop (the twelfth run,
+runs/2026-12-23-twelfth-run-release-1-1.rst, 3 h 30 min), rebuilt 1.0 byte
+for byte (its placed, clock-tree and final DEF digests equal the release
+run's), applied ECO 1 and ended:
 
-    SIGNOFF PASS laholm_tess_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS laholm_tess: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS laholm_tess_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: every check passed
 
-and every own script passed on the ECO's database
-(runs/2026-12-23-eco1-on-release-database.rst, scripts of 7c13784).
-`signoff run --release` on that database also passed (30 passed). One
-uninterrupted `make signoff` from a clean checkout, which rebuilds and
-signs off both, has not yet ended; until it has, 1.1 is not released.
+Its ECO database is identical to the one of the ECO run on the copied
+release database (runs/2026-12-23-eco1-on-release-database.rst), on which
+`signoff run --release` passed (30 passed).
 
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 RTL freeze of 1.0: ad7db71, with two later read-port changes (1fe418e,
 8e8e0ce) that make the read latency 5 cycles. The columns give 1.0 from the
 eleventh run (make signoff from a clean checkout of dc46dc1, the release
 run; the tenth run of 9217de1 left identical databases) and 1.1 from the
-ECO run on that run's database.
+twelfth run (make signoff from a clean checkout of 7c13784), whose ECO
+database is identical to the ECO run's on the copied 1.0 database.
 
-| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: ECO run, 7c13784 |
+| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 |
 |---|---|---|---|
 | throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 |
 | read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs |
@@ -66,7 +70,7 @@ ECO run on that run's database.
 | scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X |
 | four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL |
 | power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW |
-| run record | sign-off's record, within 2% | pass (17 of 17) | written by this run (15 figures) |
+| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run |
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) |
 
 The integration notes give the 1.0 figures of the tenth run and what 1.1
@@ -89,18 +93,21 @@ Closed:
   the review rows E1 to E5, equivalence against the patched RTL, and hold
   at +13.3 ps at FF in both modes, above the 6 ps allowance, with setup
   kept at +11.3 ps.
+* Release 1.1: the twelfth run of 7c13784, one uninterrupted `make
+  signoff` from a clean checkout that signs off both levels.
+* CI (`bash .ci/run`, empty home) passes at 7c13784: 7 passed, 0 failed,
+  13 min, with the ECO's lock, design and bench.
 
 Open:
 
-* One uninterrupted `make signoff` from a clean checkout that signs off
-  both `laholm_tess` and `laholm_tess_eco1`, and the release of 1.1 from
-  it.
 * Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
   with 1.3 ps to spare.
 * A second mutant draw (`--seed 2`), run as a probe on the patched RTL,
-  caught 47 of 50 and left three survivors in 1.0 logic without a better
-  test yet (runs/README.rst). Neither draw placed a mutant in the flag's
-  logic, which hand-made mutations of `release_flag` cover instead.
+  left three survivors in 1.0 logic. The bench patch after 7c13784 catches
+  one (a late ERROR after a fabric reset); two are argued equivalent in
+  practice, and the twelfth run did not include that bench change
+  (runs/README.rst). Neither draw placed a mutant in the flag's logic,
+  which hand-made mutations of `release_flag` cover instead.
 
 ## Releases
 
@@ -114,7 +121,11 @@ Each release is named by its commit.
   mutants, scan shift and the four-state run, on the frozen outline with a
   5-cycle read latency. Its placed, clock-tree and final DEF have sha256
   36ba099d..., 58f3f3f3... and ed6c8b3e... (runs/2026-12-23-eleventh-run-release.rst).
-* 1.1: not yet released (see Open).
+* 1.1: 7c13784, the twelfth run. ECO 1 on the 1.0 database, signed off by
+  `signoff` (`laholm_tess_eco1`, with its frozen check and the locked ECO
+  limits) and by every own script. Its final DEF has sha256
+  cb1583f0... (runs/2026-12-23-twelfth-run-release-1-1.rst). Later
+  commits change documents and the bench patch only.
 * Estimates in both: the register files have one typical timing view at
   every corner (218 ps access, 50 ps setup and hold), and their power (2.5
   and 1.0 mW) is the specification's figure, not a characterized one.

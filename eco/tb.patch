@@ -1,6 +1,14 @@
 --- a/tb/laholm_tess_tb.sv
 +++ b/tb/laholm_tess_tb.sv
-@@ -158,6 +158,8 @@
+@@ -12,6 +12,7 @@
+   localparam int FABRIC_RESET_REACH = 6;      // fabric cycles after fabric_rst_n falls before the slave is judged
+   localparam int FABRIC_RESET_SETTLE = 16;    // the same when the reset cut a data phase, which the slave may keep 9 cycles
+   localparam int T_FAB_OUT = 4;               // fabric cycles from fabric_rst_n high to the end of the slave's internal reset
++  localparam int FABRIC_ERROR_REACH = 8;      // fabric cycles after fabric_rst_n rises in which an address phase may still end in ERROR
+   localparam int T_AHB = 9;                   // fabric cycles from the address phase of a word access to its completing cycle
+   localparam int ERROR_WINDOW = 40;           // fabric cycles after a reset in which ERROR is accepted
+   localparam int AHB_TIMEOUT = 400;           // fabric cycles for one access
+@@ -158,6 +159,8 @@
    int vertex_lanes = 8;
    logic [31:0] id_expected = 32'h7E55_0108;
    string test_name = "";
@@ -9,7 +17,7 @@
    int seed = 1;
    bit verbose = 1'b0;
    bit failed = 1'b0;
-@@ -167,6 +169,8 @@
+@@ -167,6 +170,8 @@
    function automatic void fail(input string reason);
      if (!failed) begin
        failed = 1'b1;
@@ -18,7 +26,7 @@
        $display("BENCH FAIL: %s (core cycle %0d, fabric cycle %0d, %0t)", reason, core_cycle, fabric_cycle, $realtime);
      end
      $finish;
-@@ -177,6 +181,7 @@
+@@ -177,6 +182,7 @@
    logic [63:0] core_random_state = 64'h9E37_79B9_7F4A_7C15;
    logic [63:0] fabric_random_state = 64'hD1B5_4A32_D192_ED03;
    logic [63:0] sequence_random_state = 64'h94D0_49BB_1331_11EB;
@@ -26,7 +34,7 @@
  
    function automatic logic [63:0] xorshift_step(input logic [63:0] state);
      state = state ^ (state << 13);
-@@ -274,6 +279,7 @@
+@@ -274,6 +280,7 @@
    int lanes_returned = 0;
    int conflict_cycles_expected = 0;
    int release_errors_expected = 0;
@@ -34,7 +42,7 @@
    int counter_base [0:5];
    int beat_histogram [0:12];
  
-@@ -394,6 +400,8 @@
+@@ -394,6 +401,8 @@
    bit bad_release_pending = 1'b0;
    bit release_after_reset = 1'b0;
    bit releasing_after_reset = 1'b0;
@@ -43,7 +51,7 @@
    bit manual_pending = 1'b0;
    logic [7:0] manual_valid = '0;
    logic [87:0] manual_slots = '0;
-@@ -442,6 +450,7 @@
+@@ -442,6 +451,7 @@
      lanes_returned = 0;
      conflict_cycles_expected = 0;
      release_errors_expected = 0;
@@ -51,7 +59,7 @@
      for (int counter = 0; counter < 6; counter++)
        counter_base[counter] = 0;
      schedule_end = -100;
-@@ -761,13 +770,17 @@
+@@ -761,13 +771,17 @@
      int target;
      vrel_valid = 1'b0;
      vrel_ptr = noise ? 11'(core_random()) : '0;
@@ -75,7 +83,7 @@
        end
        return;
      end
-@@ -778,6 +791,7 @@
+@@ -778,6 +792,7 @@
        vrel_ptr = 11'((release_count + bad_release_offset) % SLOTS);
        bad_release_pending = 1'b0;
        release_errors_expected++;
@@ -83,7 +91,7 @@
        return;
      end
      if (!release_enable || !core_chance(release_percent))
-@@ -1075,11 +1089,19 @@
+@@ -1075,11 +1090,19 @@
    end
  
    // WATCHDOG
@@ -106,7 +114,7 @@
  
    // SEQUENCE HELPERS
    task automatic cycles(input int count);
-@@ -1129,6 +1151,8 @@
+@@ -1129,6 +1152,8 @@
      ahb_access(1'b1, address, data, 3'b010, response, unused);
      if (response != RESP_OKAY)
        fail($sformatf("write of %08h to %03h answered %0d, expected OKAY", data, address, response));
@@ -115,7 +123,7 @@
    endtask
  
    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
-@@ -1227,12 +1251,20 @@
+@@ -1227,12 +1252,20 @@
      logic [31:0] occupancy;
      for (int counter = 0; counter < 6; counter++)
        reg_expect(COUNTER_ADDRESS[counter], 32'(counter_total(counter) - counter_base[counter]), COUNTER_NAME[counter]);
@@ -139,7 +147,75 @@
    endtask
  
    task automatic core_reset(input int hold);
-@@ -2126,6 +2158,10 @@
+@@ -1606,6 +1639,9 @@
+           if (ahb_accept_cycle[burst_id[index]] - reset_cycle > ERROR_WINDOW)
+             fail($sformatf("read of %03h %0d fabric cycles after a %s reset answered ERROR",
+                            BURST[index], ahb_accept_cycle[burst_id[index]] - reset_cycle, core_kind ? "core" : "fabric"));
++          if (!core_kind && ahb_accept_cycle[burst_id[index]] - fabric_release_cycle > FABRIC_ERROR_REACH)
++            fail($sformatf("read of %03h sampled %0d fabric cycles after a %0d-cycle fabric reset ended answered ERROR, expected OKAY after %0d",
++                           BURST[index], ahb_accept_cycle[burst_id[index]] - fabric_release_cycle, hold, FABRIC_ERROR_REACH));
+           if (core_kind)
+             seen_reset = 1'b1;
+           continue;
+@@ -1756,6 +1792,40 @@
+       watermark_value = data;
+   endtask
+ 
++  // A fabric reset on an idle bus, then one access sampled lead cycles after fabric_rst_n rises.
++  // Past FABRIC_ERROR_REACH it must be served, also after a reset long enough for the core side to
++  // echo the notice while the slave is still in reset.
++  task automatic fabric_reset_quiet(input bit write, input int hold, input int lead);
++    int id;
++    int response;
++    int distance;
++    logic [31:0] data;
++    logic [31:0] new_value;
++
++    new_value = 32'h300 + 32'((hold * 13 + lead * 5) % 400);
++    if (new_value == watermark_value)
++      new_value = new_value + 1;
++    fabric_reset_request = hold;
++    wait (fabric_reset_request == 0);
++    wait (fabric_rst_n);
++    wait (fabric_cycle >= fabric_release_cycle + lead - 1);
++    ahb_start(write, write ? ADDR_WATERMARK : ADDR_CLAMP, new_value, 3'b010, id);
++    ahb_wait(id, response, data);
++    distance = ahb_accept_cycle[id] - fabric_release_cycle;
++    if (distance != lead)
++      fail($sformatf("access meant for %0d fabric cycles after a fabric reset was sampled after %0d", lead, distance));
++    if (response != RESP_OKAY)
++      fail($sformatf("%s sampled %0d fabric cycles after a %0d-cycle fabric reset on an idle bus answered %0d, expected OKAY",
++                     write ? "write of WATERMARK" : "read of CLAMP", distance, hold, response));
++    if (write) begin
++      watermark_value = new_value;
++      reg_expect(ADDR_WATERMARK, watermark_value, "WATERMARK written just after a fabric reset");
++    end else if (data != clamp_value) begin
++      fail($sformatf("CLAMP read %0d fabric cycles after a %0d-cycle fabric reset returned %08h, expected %08h",
++                     distance, hold, data, clamp_value));
++    end
++  endtask
++
+   task automatic run_bridge_resets();
+     localparam int FABRIC_HOLDS [0:9] = '{2, 3, 4, 5, 6, 8, 9, 10, 12, 24};
+     localparam int CUT_HOLDS [0:14] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 16, 24};
+@@ -1789,6 +1859,16 @@
+     $display("bridge_resets: %0d fabric resets of 1 to 24 cycles cut a read or write data phase; %0d reads inside the internal reset answered ERROR, %0d idle cycles after it were zero-wait OKAY",
+              scenarios, probes, idle_judged - idle_before);
+ 
++    // idle fabric resets of every length, first access just past the ERROR reach
++    scenarios = 0;
++    for (int hold = 1; hold <= 24; hold++)
++      for (int lead = FABRIC_ERROR_REACH + 1; lead <= FABRIC_ERROR_REACH + 2; lead++) begin
++        fabric_reset_quiet(lead % 2 == 0, hold, lead);
++        scenarios++;
++      end
++    $display("bridge_resets: %0d fabric resets of 1 to 24 cycles on an idle bus, each first access %0d or %0d cycles after the rise answered OKAY",
++             scenarios, FABRIC_ERROR_REACH + 1, FABRIC_ERROR_REACH + 2);
++
+     // one-cycle resets in every phase of the handshake
+     scenarios = 0;
+     for (int core_kind = 0; core_kind < 2; core_kind++)
+@@ -2126,6 +2206,10 @@
      logic [31:0] value;
      logic [31:0] occupancy;
      logic [31:0] status;
@@ -150,7 +226,7 @@
      default_traffic();
      patch_supply = SUPPLY_POOL;
      patch_gap_percent = 20;
-@@ -2155,29 +2191,326 @@
+@@ -2155,29 +2239,326 @@
        if (occupancy[11:0] > 12'd2047 || occupancy[27:16] > 12'd2048 || occupancy[31:28] != 0 || occupancy[15:12] != 0)
          fail($sformatf("OCCUPANCY %08h beyond the ring sizes", occupancy));
        reg_read(ADDR_STATUS, status);
@@ -488,7 +564,7 @@
      for (int count = 0; count <= 64; count++)
        exact_one_lines[count] = 0;
      for (int count = 0; count <= 12; count++)
-@@ -2188,6 +2521,102 @@
+@@ -2188,6 +2569,102 @@
        slot_returned[slot] = 1'b0;
        slot_read_clean[slot] = 1'b0;
      end
@@ -591,7 +667,7 @@
  
      $readmemh("tests/cases/vertex_parameters.hex", parameter_table);
      $readmemh("tests/cases/factor_patches.hex", factor_cases);
-@@ -2211,33 +2640,37 @@
+@@ -2211,33 +2688,37 @@
      ahb_checks = 1'b1;
      cycles(2);
  

@@ -83,6 +83,11 @@ Own checks on the ECO's database::
   four-state: PASS, checked 400 core and 177 fabric cycles, 0 unknown samples, ... (RTL in build/eco/src/rtl, 0 s)
   scan-shift: PASS, 8 chains of 1375/1377/1376/1375/1376/1376/1376/88 flops (9719 in all) shifted 2882 cycles with no X (242 s)
 
-``signoff run signoff/laholm_tess_eco1.toml --release`` on this run's ECO
-database is recorded below when it has ended. This run is release 1.1,
-commit 7c13784.
+``signoff run signoff/laholm_tess_eco1.toml --release -j 12`` on this
+run's ECO database, with the checkout at 7c13784, in its own output
+folder::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS laholm_tess_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This run is release 1.1, commit 7c13784.

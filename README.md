@@ -37,9 +37,9 @@ run's), applied ECO 1 and ended:
     SIGNOFF PASS laholm_tess_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     make signoff: every check passed
 
-Its ECO database is identical to the one of the ECO run on the copied
-release database (runs/2026-12-23-eco1-on-release-database.rst), on which
-`signoff run --release` passed (30 passed).
+`signoff run --release` on its ECO database also passed (30 passed). That
+database is identical to the one of the ECO run on the copied release
+database (runs/2026-12-23-eco1-on-release-database.rst).
 
 The outline is fixed (core 245.214 x 122.580 um, die 247.374 x 124.740 um).
 RTL freeze of 1.0: ad7db71, with two later read-port changes (1fe418e,
@@ -95,8 +95,9 @@ Closed:
   kept at +11.3 ps.
 * Release 1.1: the twelfth run of 7c13784, one uninterrupted `make
   signoff` from a clean checkout that signs off both levels.
-* CI (`bash .ci/run`, empty home) passes at 7c13784: 7 passed, 0 failed,
-  13 min, with the ECO's lock, design and bench.
+* CI (`bash .ci/run`, empty home) passes at 7c13784 and at c83ea50 (the
+  bench patch): 7 passed, 0 failed, about 13 min, with the ECO's lock,
+  design and bench.
 
 Open:
 

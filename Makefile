@@ -18,8 +18,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
 
-.PHONY: all views synth floorplan place groute image image-final image-release check ci-flow cts route eco final handoff scan-shift four-state \
-	check-final check-clocks signoff clean FORCE
+.PHONY: all views synth floorplan place groute image image-final image-release image-spares check ci-flow cts route eco final \
+	handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 scan-shift four-state check-final check-clocks signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -92,6 +92,7 @@ $(BUILD_DIR)/groute.odb: $(call stamp,$(BUILD_DIR)/place.odb flow/groute.tcl flo
 image: $(BUILD_DIR)/place.png
 image-final: $(BUILD_DIR)/final.png
 image-release: $(BUILD_DIR)/release.png
+image-spares: $(BUILD_DIR)/spares.png
 
 # The README's picture: macros, placed cells and the M8/M9 mesh, without
 # signal wiring.
@@ -99,6 +100,12 @@ $(BUILD_DIR)/release.png: $(call stamp,$(BUILD_DIR)/final.odb flow/image_release
 	mkdir -p -m 700 $(BUILD_DIR)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
 		openroad -no_init -no_splash -gui -exit flow/image_release.tcl 2>&1 | tee $(BUILD_DIR)/logs/image_release.log
+
+# The same picture with the spare clusters marked.
+$(BUILD_DIR)/spares.png: $(call stamp,$(BUILD_DIR)/final.odb flow/image_spares.tcl)
+	mkdir -p -m 700 $(BUILD_DIR)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/runtime \
+		openroad -no_init -no_splash -gui -exit flow/image_spares.tcl 2>&1 | tee $(BUILD_DIR)/logs/image_spares.log
 
 $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png: $(BUILD_DIR)/%.png: $(call stamp,$(BUILD_DIR)/%.odb flow/image.tcl)
 	mkdir -p -m 700 $(BUILD_DIR)/runtime
@@ -147,6 +154,16 @@ ifndef ECO_START
 $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spef $(ECO_DEPS))
 	ECO_SOURCE=eco_2 ECO_STAGE=eco ECO_SETUP_MARGIN=50 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 	$(call eco_route,eco)
+else ifdef ECO_SPARES
+# ECO 2 in its own folder (see the end of this file): the spare clusters on
+# the 1.1 final database, then a detailed route of the tie nets alone, with
+# every 1.1 net held.
+$(BUILD_DIR)/eco_global.odb: $(call stamp,$(ECO_START).odb $(ECO_START)_ss.spef $(ECO_START)_ff.spef flow/eco2.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2.log
+
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco2_route.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
+	$(OPENROAD) flow/eco2_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2_route.log
 else
 # ECO 1 in its own folder (see the end of this file): the flag's gate edits
 # and the hold repair on the 1.0 final database, in one session with the
@@ -191,7 +208,12 @@ HANDOFF_REPORTS := $(HANDOFF_MODELS:%=$(BUILD_DIR)/reports/views_compare_%.txt) 
 	$(BUILD_DIR)/reports/pin_check.txt $(BUILD_DIR)/reports/pin_check_swapped.txt
 VIEW_DEPS := $(call stamp,$(BUILD_DIR)/final.odb flow/views.tcl flow/checks.tcl)
 SPEF_DEPS := $(call stamp,$(BUILD_DIR)/final_ss.spef $(BUILD_DIR)/final_ff.spef)
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+
+# The documented target gives the newest release, and each release keeps
+# its own target.
+handoff: handoff-1.2
+handoff-1.0: handoff-views
 
 $(BUILD_DIR)/final_ss.spef $(BUILD_DIR)/final_ff.spef: $(BUILD_DIR)/final.odb
 
@@ -282,7 +304,8 @@ def-digests: $(BUILD_DIR)/final.odb
 # one pass gives every result. The target fails if any did.
 SIGNOFF_CHECKS := check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb"
 ECO1_CHECKS := eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
-signoff: final handoff
+ECO2_CHECKS := eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
+signoff: final handoff-1.0
 	@failed=""; \
 	for target in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -291,7 +314,7 @@ signoff: final handoff
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
 	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/logs/signoff.log || failed="$$failed signoff-verdict"; \
 	$(MAKE) --no-print-directory def-digests || failed="$$failed def-digests"; \
-	if $(MAKE) --no-print-directory eco-synth eco1-handoff; then \
+	if $(MAKE) --no-print-directory eco-synth handoff-1.1; then \
 		for target in $(ECO1_CHECKS); do \
 			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 		done; \
@@ -300,6 +323,16 @@ signoff: final handoff
 		grep -q '^SIGNOFF PASS' $(ECO_FLOW)/logs/signoff.log || failed="$$failed signoff-eco1-verdict"; \
 	else \
 		failed="$$failed eco1"; \
+	fi; \
+	if $(MAKE) --no-print-directory handoff-1.2; then \
+		for target in $(ECO2_CHECKS); do \
+			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+		done; \
+		signoff run signoff/laholm_tess_eco2.toml -j $(THREADS) 2>&1 | tee $(ECO2_FLOW)/logs/signoff.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff-eco2"; \
+		grep -q '^SIGNOFF PASS' $(ECO2_FLOW)/logs/signoff.log || failed="$$failed signoff-eco2-verdict"; \
+	else \
+		failed="$$failed eco2"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
@@ -335,8 +368,10 @@ eco-synth: eco-sources
 eco1: final
 	$(ECO_MAKE) final
 
-eco1-handoff: eco1
-	$(ECO_MAKE) handoff image-release
+handoff-1.1: eco1
+	$(ECO_MAKE) handoff-views image-release
+
+eco1-handoff: handoff-1.1
 
 # The repaired hold endpoints on the ECO's extraction against the estimate.
 eco1-report: eco1
@@ -356,5 +391,51 @@ eco1-scan-shift: eco1
 	mkdir -p build/dft
 	python3 scripts/scan_shift.py --odb $(ECO_FLOW)/final.odb --work build/dft/eco1_scan_shift 2>&1 | tee build/dft/eco1_scan_shift.log
 
+# ECO 2, RELEASE 1.2
+# Spare clusters on the 1.1 final database, made in build/eco2/flow by this
+# file again. Design, bench and synthesized netlist are those of 1.1.
+ECO2_FLOW := build/eco2/flow
+ECO2_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_FLOW) VIEWS_DIR=$(ECO2_FLOW)/views ECO_START=$(ECO_FLOW)/final ECO_SPARES=1
+
+.PHONY: eco2 eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
+eco2: eco1
+	$(ECO2_MAKE) final
+
+handoff-1.2: eco2
+	$(ECO2_MAKE) handoff-views image-spares
+
+eco2-check-final: eco2
+	CHECK_DB=$(ECO2_FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO2_FLOW)/logs/check_final.log
+
+# A copy with one spare flop's scan enable on a functional net must fail the
+# floorplan check.
+eco2-check-spare-bad: eco2
+	mkdir -p $(ECO2_FLOW)/views_work
+	BAD_IN=$(ECO2_FLOW)/final.odb BAD_OUT=$(ECO2_FLOW)/views_work/spare_bad.odb $(OPENROAD) scripts/spare_bad_copy.tcl 2>&1 | tee $(ECO2_FLOW)/logs/spare_bad_copy.log
+	if CHECK_DB=$(ECO2_FLOW)/views_work/spare_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(ECO2_FLOW)/logs/check_spare_bad.log 2>&1; then \
+		cat $(ECO2_FLOW)/logs/check_spare_bad.log; echo "check_floorplan: passed a spare flop with its SE on a functional net"; exit 1; fi
+	cat $(ECO2_FLOW)/logs/check_spare_bad.log
+	grep -q '^FAIL [0-9]* spare cells tied low within their clusters' $(ECO2_FLOW)/logs/check_spare_bad.log
+	grep -q '^     spare_[0-9]*_[0-9]*_SDFH_[0-9]*/SE is on .*, not on a TIELO of spare_' $(ECO2_FLOW)/logs/check_spare_bad.log
+	cp $(ECO2_FLOW)/logs/check_spare_bad.log $(ECO2_FLOW)/reports/check_spare_bad.txt
+
+eco2-check-clocks: eco2
+	CHECK_DB=$(ECO2_FLOW)/final.odb CHECK_SPEF=$(ECO2_FLOW)/final $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(ECO2_FLOW)/logs/check_clocks.log
+
+eco2-four-state: eco-sources
+	mkdir -p build/dft
+	FOUR_STATE_WORK=build/dft/eco2_four_state scripts/four_state.sh $(ECO_SRC)/rtl 2>&1 | tee build/dft/eco2_four_state.log
+
+eco2-scan-shift: eco2
+	mkdir -p build/dft
+	python3 scripts/scan_shift.py --odb $(ECO2_FLOW)/final.odb --work build/dft/eco2_scan_shift 2>&1 | tee build/dft/eco2_scan_shift.log
+
+eco2-spare-map: eco2
+	SPARE_DB=$(ECO2_FLOW)/final.odb SPARE_REPORT=$(ECO2_FLOW)/reports/spare_map $(OPENROAD) scripts/spare_map.tcl 2>&1 | tee $(ECO2_FLOW)/logs/spare_map.log
+
+# The 1.0 and 1.1 DEFs against the digests of the release runs.
+release-digests: def-digests eco1
+	sha256sum -c runs/release_def_sha256.txt
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/eco2

@@ -366,3 +366,73 @@ under base layers and not under placement, the 1.0 scan hop at +2.0 ps can
 be fixed on its scan-input branch without functional setup cost, the port
 paths keep over 400 ps of setup, and the same-cycle outcomes of a core reset
 or a STATUS read against a drop are sound.
+
+ECO 2, release 1.2
+==================
+
+The spare-cell plan was reviewed before any work on it, against the
+requirements, the whole plan, the sign-off command's rules for frozen,
+structure and closing, and the as-built floorplan, ECO 1 stage and own
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Routing the tie nets of about 1,000 new cells on the routed 1.1
+       database. The router also reroutes neighbours (ECO 1 rerouted 84
+       nets for 25 cells), and the 1.0 ECO route falls back to rerouting
+       every signal net after a second stop on a pin without access, which
+       moved slack by up to 7 ps. Setup has 1.3 ps above its 10 ps goal, and
+       no 1.1 cell may change to repair it.
+     - high
+     - Every 1.1 net is held as special wiring while only the tie nets are
+       routed, the all-nets fallback is not used, and the stage stops if any
+       1.1 net's wiring differs from the start.
+     - The stage's own comparison of every 1.1 net's wire, sign-off's
+       frozen ``nets_rerouted`` against the number of tie nets, and setup at
+       SS on the extraction
+   * - S2
+     - A cell at mid-height of a bank-row channel, such as (64.3, 53.5) um.
+       A 30 x 20 um grid leaves a channel without a cluster, and every offset
+       of the grid leaves at least 21.6 um to the nearest cluster centre.
+     - medium
+     - Grid points in a bank macro or its halo are dropped, and each channel
+       gets its own cluster at mid-height.
+     - The spare map's largest distance from a standard cell to a cluster
+       centre, at most 20 um
+   * - S3
+     - The floorplan check traces every scan flop's SE to ``scan_en`` and
+       the scan shift counts every scan flop against the chains, so the
+       tied spare flops fail both.
+     - medium
+     - Flops named ``spare_*`` are exempt from the chain and scan-enable
+       tests in both scripts, which check instead that every spare input is
+       on a tie of its own cluster. Every other flop is held as before.
+     - The floorplan check and scan shift on the ECO 2 database, and
+       ``make eco2-check-spare-bad``, in which a copy with one spare flop's
+       SE on a functional net must fail the floorplan check
+   * - S4
+     - The read request unit's own cluster at the centroid of its cells,
+       which are the port-band registers that set the worst hold and 25.9
+       of the 30 ps port window.
+     - low
+     - Unit clusters follow the grid's band rules. A point in the port band
+       goes into the first crossbar-band rows above y = 10 um at the same x,
+       and legalization runs with a placement blockage over the port band.
+     - The floorplan check and the spare map (no spare below y = 10 um),
+       and the clock check's port-register window
+   * - S5
+     - A cluster has 45 input pins, which two ties of at most 12 pins each
+       cannot carry.
+     - low
+     - Four TIELOx1 a cluster with at most 12 pins each, 22 cells a
+       cluster.
+     - The spare map's pins on each tie, the floorplan check's tie loads,
+       and sign-off's fanout check

@@ -744,3 +744,110 @@ includes the locked ECO limits and freezes ports, placement, pins, pin
 order, outline and the layers V7 to M9 against the 1.0 final database.
 ``make signoff`` signs off 1.0, then builds and signs off the ECO, and runs
 the own scripts on both.
+
+
+ECO 2, release 1.2
+==================
+
+Releases 1.0 and 1.1 hold no spare cells, so a fix after tape-out would
+need new base layers. ECO 2 adds spare clusters to the routed 1.1 database,
+so that a later fix of a few gates and flops can be made in metal and via
+masks only. It changes no function and no timing, and make rebuilds 1.0
+and 1.1 byte for byte before it runs.
+
+A cluster holds 18 spares and 4 ties, all LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16
+
+   * - Cell
+     - Copies
+     - Input pins
+   * - SDFHx1 (CLK, D, SE, SI)
+     - 2
+     - 8
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - 16
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - 16
+   * - INVx2
+     - 2
+     - 2
+   * - XOR2x1
+     - 1
+     - 2
+   * - BUFx4
+     - 1
+     - 1
+   * - TIELOx1
+     - 4
+     - 10, 11, 12 and 12 loads
+
+The cells are named ``spare_X_Y_CELL_N``, and the tie nets
+``spare_X_Y_tie_N``. Outputs are left open. The cells stand in four rows
+about the cluster's point, each row with its own tie, so a cluster is split
+over rows everywhere, the crossbar band included.
+
+Grid
+----
+
+The core is 245.214 x 122.580 um. We use 9 columns and 6 rows of points,
+27.2 um and 20.4 um apart, with the outer points half a pitch from the core
+edge. A cell at a corner of a grid cell is then
+sqrt(13.6^2 + 10.2^2) = 17.0 um from the nearest point, which leaves 3 um of
+the 20 um bound for the spread of a cluster in legalization. A grid of 8
+columns at 30.6 um leaves 18.4 um, too little for that spread.
+
+* The 7 points in the bank row (y 35.72 to 71.32 um with the halo) are
+  dropped, and each of the 8 channels between mirrored banks gets a cluster
+  at mid-height (y = 53.52 um) instead.
+* The 4 points inside the north-west block (index banks and patch queue)
+  move north into the rows above it or south below its halo, whichever is
+  nearer. The rows above the index banks hold buffers that are 21.6 um from
+  any point outside the block.
+* The two channels between the index banks get a cluster at mid-height
+  each, in the same way as the bank row.
+* The lowest row of points lies at y = 11.3 um, above the port band. No
+  spare goes below y = 10 um, and legalization runs with a placement
+  blockage over the port band.
+
+That gives 43 grid clusters, 4 moved ones and 10 channel clusters. Six more stand at the
+centroid of the named cells of each control unit, under the same band
+rules: register bank and bridge, AHB slave, ring control, read request
+(whose centroid lies at y 15.1 um), patch intake (moved east out of the
+patch queue's halo) and topology. That makes 63 clusters, 1,134 spares
+and 252 ties, 1,386 cells or 1.8% of
+the 78,867 placed cells of 1.1. Grid clusters take even indices on a grid
+of half the pitch, and the others the nearest free index.
+
+The ECO
+-------
+
+flow/eco2.tcl loads the 1.1 final database with its extraction, removes the
+fill, creates the clusters and legalizes them with every 1.1 cell locked.
+A spare pin is reached from M2 above it, and no 1.1 wire may change. Where
+every M2 track across a pin is taken by 1.1 wiring or a via, the cell is
+moved to other free sites, up to ten times. The stage stops before routing
+if any 1.1 cell moved, was resized or removed, or if any spare lies in the
+port band.
+
+flow/eco2_route.tcl routes the tie nets alone. Every 1.1 net gets a special
+copy of its wire's segments and vias, its own wire is detached and its pins
+are disconnected, so that the router sees the 1.1 wiring as fixed shapes and
+has nothing else to route. Spare cells next to the markers of a round that
+ends with violations move to other free sites, and their tie nets get new
+guides and wires, for up to four rounds. The all-nets fallback of the 1.0
+ECO route is not used. Afterwards every 1.1 net gets its wire and pins back,
+and the stage compares the encoded wire of every 1.1 net with the start and
+stops on any difference. Fill, the final database, GDS and the extraction
+follow as in 1.0.
+
+The ECO has its own sign-off configuration, ``laholm_tess_eco2``, which
+includes the locked ECO 2 limits (the ECO 1 limits with at least 700 cells
+added and none resized) and freezes ports, placement, pins, pin order,
+outline, clock tree and logic, with V7 to M9 untouched, against the 1.1
+final database. Only ``spare_*`` is excepted. Design, bench and synthesized
+netlist are those of 1.1.

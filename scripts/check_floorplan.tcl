@@ -204,7 +204,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts [format "     chain %d: %d flops on %s" $chain $length $clock]
 }
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     if {![dict exists $chained $inst]} { lappend problems "[$inst getName] is on no chain" }
     if {[root_net [[$inst findITerm SE] getNet]] ne $enable} { lappend problems "[$inst getName] SE is not on scan_en" }
 }
@@ -212,6 +212,62 @@ foreach inst [$block getInsts] {
     if {[string match DFFHQN* [[$inst getMaster] getName]]} { lappend problems "[$inst getName] is no scan flop" }
 }
 verdict "eight scan chains within their clock domains" $problems
+
+# SPARE CELLS
+# The chain test above passes over spare_* flops, so every input of a spare
+# cell must sit on a tie of its own cluster.
+proc spare_name {name} {
+    if {[regexp {^(spare_\d+_\d+)_(SDFH|NAND2|NOR2|AOI22|OAI22|INV|XOR2|BUF|TIELO)_\d+$} $name -> cluster type]} {
+        return [list $cluster $type]
+    }
+    return {}
+}
+
+set problems {}
+set spares {}
+set ties {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    lappend spares $inst
+    lassign [spare_name $name] cluster
+    if {$cluster eq ""} { lappend problems "$name is not named spare_<X>_<Y>_<CELL>_<N>"; continue }
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal]} continue
+        set pin_name $name/[[$pin getMTerm] getName]
+        set net [$pin getNet]
+        if {$net eq "NULL"} { lappend problems "$pin_name is open"; continue }
+        set drivers {}
+        foreach term [$net getITerms] { if {[$term isOutputSignal]} { lappend drivers [$term getInst] } }
+        set tie [lindex $drivers 0]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] || [[$tie getMaster] getName] ne "TIELOx1_ASAP7_75t_L" ||
+            [spare_name [$tie getName]] ne [list $cluster TIELO]} {
+            lappend problems "$pin_name is on [$net getName], not on a TIELO of $cluster"
+            continue
+        }
+        dict set ties $net $cluster
+    }
+}
+dict for {net cluster} $ties {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        incr loads
+        if {[lindex [spare_name [[$term getInst] getName]] 0] ne $cluster} {
+            lappend problems "[$net getName] also drives [[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+    }
+    if {$loads > 12} { lappend problems "[$net getName] has $loads loads, more than 12" }
+}
+verdict "[llength $spares] spare cells tied low within their clusters by [dict size $ties] ties" $problems
+
+set problems {}
+foreach inst $spares {
+    if {![$inst isPlaced]} { lappend problems "[$inst getName] is not placed"; continue }
+    set bottom [microns [[$inst getBBox] yMin]]
+    if {$bottom < 10.0} { lappend problems [format "%s at y %.3f um" [$inst getName] $bottom] }
+}
+verdict "spare cells at y 10 um or above" $problems
 
 # ROUTING LAYERS
 set problems {}

@@ -16,6 +16,7 @@ LIBERTY_GROUPS = [f"{group}_{vt}_SS_nldm_{date}" for vt in ("LVT", "SLVT")
                                       ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz"))]
 MACRO_MODELS = ["sim/fakeregfile_128x64.v", "sim/fakeregfile_32x46.v"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^(spare_\d+_\d+)_(SDFH|NAND2|NOR2|AOI22|OAI22|INV|XOR2|BUF|TIELO)_\d+$")
 
 
 class Failure(Exception):
@@ -228,8 +229,8 @@ def read_netlist(path, top):
     return ports, instances, aliases
 
 
-# CHAIN TRACE
-def trace_chains(ports, instances, aliases, cells):
+# CONNECTIONS
+def connections(instances, aliases, cells):
     drivers = {}
     loads = {}
     for name, (master, pins) in instances.items():
@@ -245,7 +246,11 @@ def trace_chains(ports, instances, aliases, cells):
                     loads.setdefault(net, []).append((name, pin))
     for left, right in aliases.items():
         drivers[left] = ("assign", right)
+    return drivers, loads
 
+
+# CHAIN TRACE
+def trace_chains(ports, instances, drivers, loads):
     enable_nets = {"scan_en"}
     frontier = ["scan_en"]
     while frontier:
@@ -264,8 +269,53 @@ def trace_chains(ports, instances, aliases, cells):
             chains.append(trace_chain(chain, ports, instances, drivers, enable_nets))
         except Failure as error:
             chains.append({"flops": None, "parity": None, "cells": [], "error": str(error)})
-    total = sum(1 for master, _ in instances.values() if master.startswith("SDFH"))
+    total = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and not name.startswith("spare_"))
     return chains, total
+
+
+# SPARE CELLS
+# Spare flops are not counted against the chains, so every input of a spare
+# cell must sit on a tie of its own cluster.
+def check_spares(instances, aliases, cells, drivers, loads):
+    problems = []
+    spares = 0
+    ties = {}
+    for name, (master, pins) in instances.items():
+        if not name.startswith("spare_"):
+            continue
+        spares += 1
+        match = SPARE.match(name)
+        if not match:
+            problems.append(f"{name} is not named spare_<X>_<Y>_<CELL>_<N>")
+            continue
+        cluster = match.group(1)
+        if master not in cells:
+            problems.append(f"{name} is a {master}, which is in no Liberty file")
+            continue
+        for pin, (direction, _) in cells[master]["pins"].items():
+            if direction != "input":
+                continue
+            nets = pins.get(pin, [])
+            if len(nets) != 1:
+                problems.append(f"{name}/{pin} is open")
+                continue
+            tie, output = drivers.get(nets[0], ("", ""))
+            tie_match = SPARE.match(tie)
+            if instances.get(tie, ("",))[0] != "TIELOx1_ASAP7_75t_L" or output != "L" or \
+                    not tie_match or tie_match.groups() != (cluster, "TIELO"):
+                problems.append(f"{name}/{pin} is on {nets[0]}, not on a TIELO of {cluster}")
+                continue
+            ties[nets[0]] = cluster
+    for net, cluster in ties.items():
+        for load, pin in loads[net]:
+            if not load.startswith(cluster + "_"):
+                problems.append(f"{net} also drives {load}/{pin}")
+        if len(loads[net]) > 12:
+            problems.append(f"{net} has {len(loads[net])} loads, more than 12")
+    for left, right in aliases.items():
+        if right in ties:
+            problems.append(f"{right} also drives {left}")
+    return problems, spares, len(ties)
 
 
 def trace_chain(chain, ports, instances, drivers, enable_nets):
@@ -387,7 +437,9 @@ def main():
     models = os.path.join(work, "cells.v")
     write_models(cells, used, models)
 
-    chains, total = trace_chains(ports, instances, aliases, cells)
+    drivers, loads = connections(instances, aliases, cells)
+    chains, total = trace_chains(ports, instances, drivers, loads)
+    spare_problems, spares, ties = check_spares(instances, aliases, cells, drivers, loads)
     with open(os.path.join(work, "chains.txt"), "w") as handle:
         for index, chain in enumerate(chains):
             if chain["error"]:
@@ -455,13 +507,20 @@ def main():
             problems.append(f"chain {index} {verdict}")
     if None not in lengths and sum(lengths) != total:
         problems.append(f"chains hold {sum(lengths)} of {total} scan flops")
+    for problem in spare_problems[:10]:
+        print(f"spare: {problem}")
+    if len(spare_problems) > 10:
+        print(f"spare: ... {len(spare_problems) - 10} more")
+    problems += spare_problems[:3]
+    if len(spare_problems) > 3:
+        problems.append(f"{len(spare_problems) - 3} more spare problems")
 
     seconds = int(time.time() - started)
     if problems:
         print(f"scan-shift: FAIL, {'; '.join(problems)} ({seconds} s)")
         return 1
     print(f"scan-shift: PASS, {CHAINS} chains of {'/'.join(str(length) for length in lengths)} flops "
-          f"({total} in all) shifted {cycles} cycles with no X ({seconds} s)")
+          f"({total} in all) shifted {cycles} cycles with no X, {spares} spare cells on {ties} ties ({seconds} s)")
     return 0
 
 

@@ -66,16 +66,55 @@ database (runs/2026-12-23-eco1-on-release-database.rst).
 * Power in the workload is 101.89 mW (1.0: 101.88 mW), and the static drop
   is unchanged at 1.05% on VDD.
 
-The 1.1 views are written by ``make eco1-handoff`` into
+The 1.1 views are written by ``make handoff-1.1`` into
 ``build/eco/flow/handoff/``, in the same set and by the same scripts as the
 1.0 views below.
 
 
+Changes in release 1.2
+======================
+
+Release 1.2 is ECO 2 on the release 1.1 database. It adds spare cells for
+metal-only fixes and changes no function, no 1.1 cell and no 1.1 wire, so
+ports, pins, pin order, outline, timing and the M8/M9 mesh are those of 1.1.
+
+The spares stand in 63 clusters of 18 cells (2 SDFHx1, 4 NAND2x1, 4 NOR2x1,
+2 AOI22x1, 2 OAI22x1, 2 INVx2, 1 XOR2x1 and 1 BUFx4) with 4 TIELOx1 each.
+Every spare input, the flops' CLK, D, SE and SI included, is tied low by a
+tie of its own cluster, and every output is open. The clusters lie on a grid
+27.2 um by 20.4 um over the rows, one in each channel of the bank row and
+between the index banks, and one more at each control unit (register bank
+and bridge, AHB slave, ring control, read request, patch intake and
+topology). None lies below y = 10 um, so the port band is as in 1.1. The
+design plan, section ECO 2, release 1.2, derives the grid.
+
+``make eco2-spare-map`` writes the spare map of the final database
+(``build/eco2/flow/reports/spare_map.txt`` and ``.tsv``): each cluster's
+centre and cells, the pins on each tie, the largest distance from a
+standard cell to a cluster centre and the free spares by type.
+
+A metal-only fix takes a spare as follows:
+
+* Look the spare up in the spare map, in the cluster nearest the logic it
+  joins, and check that it is free.
+* Disconnect its inputs from the tie net, and connect them and its output
+  to the nets of the fix. A tie keeps its other loads.
+* A spare flop is clocked from the nearest clock-tree leaf of its domain,
+  and its SE and SI are stitched into that leaf's scan chain, ahead of a
+  flop of the leaf, so full scan holds. Its D, CLK, SE and SI all change in
+  the same metal layers.
+* Route the changed nets on M2 to M7 only, and sign the fix off against the
+  1.2 database with a frozen base: the placement, cells and fill of 1.2 must
+  not change.
+
 Hand-off views
 ==============
 
-``make handoff`` writes every view into ``build/flow/handoff/`` from the
-final database and its extracted parasitics.
+``make handoff`` writes the views of the newest release, 1.2, into
+``build/eco2/flow/handoff/``, and ``make handoff-1.1`` and ``make
+handoff-1.0`` write those of the earlier releases into
+``build/eco/flow/handoff/`` and ``build/flow/handoff/``. Each comes from its
+release's final database and extracted parasitics, by the same scripts.
 
 .. list-table::
    :header-rows: 1

@@ -645,6 +645,16 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - 16,767 (cells 10,945.2, macros 5,822.2)
      - 2026-12-23-twelfth-run-release-1-1.rst
+   * - ECO 2 on the 1.1 database, tie nets routed with every 1.1 net held, six attempts
+     - 1e00001 and before
+     - detailed route (best 52 violations, 41 of them shorts to 1.1 wires)
+     - +11.3 (start)
+     - 0
+     - +13.3 (start)
+     -
+     - 52 (router)
+     -
+     - 2026-12-23-eco2-spare-cells.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two

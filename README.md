@@ -147,10 +147,11 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
                       # every own check and the whole sign-off run of 1.0, then ECO 1 and
-                      # its checks and sign-off run (about 4 hours on 8 threads)
+                      # ECO 2, each with its checks and sign-off run
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
 make cts route eco final   # clock tree, global and detailed route, three ECO rounds, final database and GDS
-make handoff          # GDS, LEF abstract, timing models at SS and FF, netlist, SPEF, SDC
+make handoff          # the newest release's views (1.2): GDS, LEF abstract, timing models,
+                      # netlist, SPEF, SDC; make handoff-1.1 and handoff-1.0 give the earlier ones
 make check            # floorplan, pin, macro and scan-chain check on the placed database
 make check-final      # the same check on the final database
 make check-clocks     # SLVT share, insertion delay, skew, macro clock lead and port registers
@@ -158,13 +159,19 @@ make scan-shift       # shift through every scan chain (SCAN_DB selects the data
 make four-state       # four-state Icarus run: no unknown control output after reset
 make image image-final     # placed and routed pictures
 make eco1             # ECO 1 on the 1.0 final database, in build/eco/flow
-make eco1-handoff     # the 1.1 views and the README picture from the ECO's database
+make handoff-1.1      # the 1.1 views and the 1.1 picture from the ECO 1 database
 make eco-synth        # synthesis of the patched RTL, for the ECO's equivalence check
+make eco2             # ECO 2 (spare cells) on the 1.1 final database, in build/eco2/flow
+make eco2-spare-map   # the spare map of the 1.2 database: clusters, ties, free spares
+make release-digests  # the 1.0 and 1.1 DEFs against the recorded sha256
 ```
 
 ECO 1 leaves the 1.0 RTL, bench and flow as they are. `make eco-sources`
 applies eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and
 signoff/laholm_tess_eco1.toml signs off the ECO's database against them.
+ECO 2 leaves the 1.1 sources and flow as they are, and
+signoff/laholm_tess_eco2.toml signs off its database against the 1.1
+design, bench and synthesized netlist.
 
 `build/` holds every generated file and is never committed. A stage reruns
 when the content of one of its inputs changes.
@@ -181,6 +188,6 @@ when the content of one of its inputs changes.
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `scripts/` | the ROM generator, the floorplan, clock, scan-shift and four-state checks |
 | `eco/` | ECO 1: the RTL and bench patches and the patched design description |
-| `signoff/` | the sign-off configurations of 1.0 and ECO 1, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of 1.0, ECO 1 and ECO 2, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |

@@ -75,8 +75,11 @@ Changes in release 1.2
 ======================
 
 Release 1.2 is ECO 2 on the release 1.1 database. It adds spare cells for
-metal-only fixes and changes no function, no 1.1 cell and no 1.1 wire, so
-ports, pins, pin order, outline, timing and the M8/M9 mesh are those of 1.1.
+metal-only fixes and changes no function and no 1.1 cell, so ports, pins,
+pin order, outline and the M8/M9 mesh are those of 1.1. It is not yet
+released: its tie nets are not routed clean (runs/2026-12-23-eco2-spare-cells.rst),
+and the figures here come from its placed database. Until it is, the chip
+takes 1.1.
 
 The spares stand in 63 clusters of 18 cells (2 SDFHx1, 4 NAND2x1, 4 NOR2x1,
 2 AOI22x1, 2 OAI22x1, 2 INVx2, 1 XOR2x1 and 1 BUFx4) with 4 TIELOx1 each.

@@ -108,6 +108,14 @@ markers. The stage lists every 1.1 net whose wire changed, and sign-off's
 timing on the extraction judges the result against the +10 ps setup and
 +6 ps hold goals.
 
+A probe after attempt 7, on its database with the held wires put back
+(build/eco2/flow/held_route.odb), cleared every net's guides and ran a full
+global route (9 s) ahead of the free route. That global route wrote no
+guides, and the router stopped::
+
+    [INFO DRT-0157] Number of guides:     0
+    [ERROR DRT-0626] Guide loading failed.
+
 What is left
 ============
 

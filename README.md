@@ -24,6 +24,17 @@ its placed view.
 
 ## Status
 
+**Release 1.2 (ECO 2, spare cells) is not built.** Its 63 spare clusters
+(1,134 spares and 252 ties) are placed on the 1.1 database with no 1.1 cell
+moved, and the spare map and floorplan check pass on that placed database.
+The tie nets have not been routed clean: with every 1.1 wire held, the best
+of seven attempts left 52 router violations, and the fallback to a free
+route stopped on `DRT-0218` (runs/2026-12-23-eco2-spare-cells.rst). So
+`laholm_tess_eco2` has run only its lock and design checks (both pass), no
+release run of 1.2 has been made, and `make handoff`, which builds the 1.2
+views, and `make signoff` fail at the ECO 2 route. The 1.1 views are
+`make handoff-1.1`.
+
 **Release 1.1 (7c13784) and release 1.0 (dc46dc1) are signed off.** Release
 1.1 is ECO 1 on the 1.0 database: the sticky release error flag STATUS[1]
 RELEASE_ERROR, and hold repaired to the 6 ps that chip-level flat timing
@@ -49,29 +60,29 @@ run; the tenth run of 9217de1 left identical databases) and 1.1 from the
 twelfth run (make signoff from a clean checkout of 7c13784), whose ECO
 database is identical to the ECO run's on the copied 1.0 database.
 
-| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 |
-|---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 |
-| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors |
-| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% |
-| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed |
-| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path |
-| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS |
-| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) |
-| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells |
-| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations |
-| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL |
-| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X |
-| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL |
-| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW |
-| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run |
-| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) |
+| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 | 1.2: ECO 2 on the 1.1 database, 705f3b5, placed only |
+|---|---|---|---|---|
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | no RTL change; not run |
+| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | no RTL change; not run |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | not run (no routed database) |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | the 1.1 RTL and bench; not run |
+| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | the 1.1 RTL and bench; not run |
+| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added at placement (1,134 spares, 252 ties), 80,253 placed |
+| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | not run (not routed) |
+| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | not run (not routed) |
+| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) | 1.1 cells: 0, 0, 0 at placement (the stage's own check) |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps | not run |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps | not run |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) | not run |
+| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells | not run |
+| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | not run |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations | tie nets not routed clean: best 52 router violations with every 1.1 wire held |
+| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL | not run |
+| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X | not run; floorplan check passes on the placed database, 1,386 spare cells on 252 ties |
+| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL | pass on the patched RTL (make eco2-four-state) |
+| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW | not run |
+| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run | not run |
+| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (no cell moved) |
 
 The integration notes give the 1.0 figures of the tenth run and what 1.1
 changes.
@@ -97,10 +108,23 @@ Closed:
   signoff` from a clean checkout that signs off both levels.
 * CI (`bash .ci/run`, empty home) passes at 7c13784 and at c83ea50 (the
   bench patch): 7 passed, 0 failed, about 13 min, with the ECO's lock,
-  design and bench.
+  design and bench. At 705f3b5, with `--only lock,design` for
+  `laholm_tess_eco2` added: 8 passed, 0 failed, about 16 min.
+* ECO 2 so far: its locked limits copied and `signoff lock` passing, the
+  review rows S1 to S5 in the design review, 63 clusters placed on the 1.1
+  database with no 1.1 cell moved and every standard cell within 17.1 um of
+  a cluster centre, the floorplan check and scan shift exempting `spare_*`
+  flops and checking their ties, the spare map, and `make release-digests`
+  passing against the recorded 1.0 and 1.1 DEF digests.
 
 Open:
 
+* Release 1.2: the ECO 2 tie-net route (52 violations at best with every
+  1.1 wire held, the free-route fallback stopped on `DRT-0218`), then its
+  sign-off, the own scripts on its routed database, its views and picture,
+  and one `make signoff` from a clean checkout that signs off 1.0, 1.1 and
+  1.2. Until then `make handoff` and `make signoff` fail at that route.
+* The bench patch of c83ea50 has not yet run in a full `make signoff`.
 * Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
   with 1.3 ps to spare.
 * A second mutant draw (`--seed 2`), run as a probe on the patched RTL,

@@ -116,6 +116,40 @@ guides, and the router stopped::
     [INFO DRT-0157] Number of guides:     0
     [ERROR DRT-0626] Guide loading failed.
 
+Free route as in ECO 1
+======================
+
+A last probe ran the 1.0 ECO route script (flow/eco_route.tcl, which holds
+no wire) on a copy of the stage's global-route database
+(build/eco2/flow/eco_global.odb), in a scratch folder with 8 threads. It
+did not stop on a pin without access, so its all-nets fallback did not
+come into play. The router went 1502, 751, 721 and on to 0 violations in
+about 12 minutes. Against the start, 578 of the 80,484 1.1 nets were
+rewired and the 252 tie nets were new. flow/final.tcl on that database
+(the flow's own extraction and OpenSTA in ``func``, not sign-off) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 final database
+     - ECO 2, free route
+   * - setup at SS
+     - +11.3 ps
+     - +11.2 ps
+   * - hold at FF
+     - +13.3 ps
+     - +13.3 ps
+   * - hold at SS
+     - +33.7 ps
+     - +33.7 ps
+   * - cells
+     - 78,867
+     - 80,253
+
+Both stay above the +10 ps setup and +6 ps hold goals on this estimate.
+That database was not signed off, and no own script has run on it.
+
 What is left
 ============
 
@@ -126,11 +160,11 @@ scripts has run on an ECO 2 database. The own scripts' spare handling
 on a functional net) was run on scratch databases with hand-placed clusters
 and on the placed ECO 2 database, not on a routed one.
 
-The next attempt can give the free route fresh guides: an incremental
-global route after the held wires are put back, with the guides of the nets
-next to the markers destroyed, or a check of why the restored guides no
-longer reach their pins. The release run (``make signoff`` from a clean
-checkout) follows once the stage routes clean.
+The next step is to make the free route of the probe the stage's fallback
+after the held route, without the all-nets fallback of the 1.0 script, with
+the stage listing every rewired 1.1 net, and to sign off its database, whose
+``nets_rerouted`` will then exceed the 252 tie nets. The release run (``make
+signoff`` from a clean checkout) follows once the stage routes clean.
 
 ``make release-digests`` passed on the main build, and failed as it must on
 a copy of runs/release_def_sha256.txt with one digit of the 1.1 digest

@@ -655,6 +655,16 @@ resizer's design area, cells and macros, in um2.
      - 52 (router)
      -
      - 2026-12-23-eco2-spare-cells.rst
+   * - ECO 2, probe: the 1.0 ECO route on the stage's global-route database, no wire held (578 1.1 nets rewired)
+     - cf18adf
+     - final database, flow's own extraction (not signed off)
+     - +11.2
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     -
+     - 2026-12-23-eco2-spare-cells.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two

@@ -29,7 +29,10 @@ its placed view.
 moved, and the spare map and floorplan check pass on that placed database.
 The tie nets have not been routed clean: with every 1.1 wire held, the best
 of seven attempts left 52 router violations, and the fallback to a free
-route stopped on `DRT-0218` (runs/2026-12-23-eco2-spare-cells.rst). So
+route stopped on `DRT-0218` (runs/2026-12-23-eco2-spare-cells.rst). A
+probe with the 1.0 ECO route, which holds no wire, routed the tie nets with
+0 violations, rewired 578 of the 80,484 1.1 nets and read +11.2 ps setup at
+SS and +13.3 ps hold at FF on the flow's own extraction, not signed off. So
 `laholm_tess_eco2` has run only its lock and design checks (both pass), no
 release run of 1.2 has been made, and `make handoff`, which builds the 1.2
 views, and `make signoff` fail at the ECO 2 route. The 1.1 views are

@@ -156,14 +156,19 @@ $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_2.odb $(BUILD_DIR)/eco_2.spe
 	$(call eco_route,eco)
 else ifdef ECO_SPARES
 # ECO 2 in its own folder (see the end of this file): the spare clusters on
-# the 1.1 final database, then a detailed route of the tie nets alone, with
-# every 1.1 net held.
+# the 1.1 final database, then a detailed route of the tie nets from the 1.1
+# wiring as it is, without the all-nets fallback (flow/eco2_route.tcl says
+# why no 1.1 net is held).
 $(BUILD_DIR)/eco_global.odb: $(call stamp,$(ECO_START).odb $(ECO_START)_ss.spef $(ECO_START)_ff.spef flow/eco2.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
 	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	$(OPENROAD) flow/eco2.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2.log
 
 $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco2_route.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
 	$(OPENROAD) flow/eco2_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2_route.log
+
+# The held route of the tie nets, kept as a record (see flow/eco2_held_route.tcl).
+$(BUILD_DIR)/held_route.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco2_held_route.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
+	$(OPENROAD) flow/eco2_held_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2_held_route.log
 else
 # ECO 1 in its own folder (see the end of this file): the flag's gate edits
 # and the hold repair on the 1.0 final database, in one session with the
@@ -397,9 +402,12 @@ eco1-scan-shift: eco1
 ECO2_FLOW := build/eco2/flow
 ECO2_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_FLOW) VIEWS_DIR=$(ECO2_FLOW)/views ECO_START=$(ECO_FLOW)/final ECO_SPARES=1
 
-.PHONY: eco2 eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
+.PHONY: eco2 eco2-held-route eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
 eco2: eco1
 	$(ECO2_MAKE) final
+
+eco2-held-route: eco1
+	$(ECO2_MAKE) $(ECO2_FLOW)/held_route.odb
 
 handoff-1.2: eco2
 	$(ECO2_MAKE) handoff-views image-spares

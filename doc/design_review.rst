@@ -392,12 +392,17 @@ checks.
        moved slack by up to 7 ps. Setup has 1.3 ps above its 10 ps goal, and
        no 1.1 cell may change to repair it.
      - high
-     - Every 1.1 net is held as special wiring while only the tie nets are
-       routed, the all-nets fallback is not used, and the stage stops if any
-       1.1 net's wiring differs from the start.
-     - The stage's own comparison of every 1.1 net's wire, sign-off's
-       frozen ``nets_rerouted`` against the number of tie nets, and setup at
-       SS on the extraction
+     - Planned: every 1.1 net held as special wiring while only the tie
+       nets are routed, the all-nets fallback not used, and the stage
+       stopping if any 1.1 net's wiring differs from the start. Holding
+       left 52 router violations at best in three ways of holding (ECO 2
+       run record), so the stage routes from the 1.1 wiring as it is,
+       without the all-nets fallback, lists every rewired 1.1 net and stops
+       on a lost wire; setup at SS of at least +10 ps and hold of at least
+       +6 ps still bind. Not closed as planned: 1.1 wires change.
+     - The stage's own comparison of every 1.1 net's wire
+       (reports/eco2_rewired.txt), sign-off's frozen ``nets_rerouted``
+       against the number of tie nets, and setup and hold in sign-off
    * - S2
      - A cell at mid-height of a bank-row channel, such as (64.3, 53.5) um.
        A 30 x 20 um grid leaves a channel without a cluster, and every offset

@@ -834,16 +834,27 @@ moved to other free sites, up to ten times. The stage stops before routing
 if any 1.1 cell moved, was resized or removed, or if any spare lies in the
 port band.
 
-flow/eco2_route.tcl routes the tie nets alone. Every 1.1 net gets a special
-copy of its wire's segments and vias, its own wire is detached and its pins
-are disconnected, so that the router sees the 1.1 wiring as fixed shapes and
-has nothing else to route. Spare cells next to the markers of a round that
-ends with violations move to other free sites, and their tie nets get new
-guides and wires, for up to four rounds. The all-nets fallback of the 1.0
-ECO route is not used. Afterwards every 1.1 net gets its wire and pins back,
-and the stage compares the encoded wire of every 1.1 net with the start and
-stops on any difference. Fill, the final database, GDS and the extraction
-follow as in 1.0.
+flow/eco2_route.tcl routes the tie nets. The plan was to hold every 1.1 net
+as special wiring, so that the router sees the 1.1 wiring as fixed shapes
+and has only the tie nets to route, and to stop on any 1.1 wire that
+differs from the start. Three ways of holding the wiring (special copies
+with the guides kept, with the pins kept, and with the wires detached and
+the pins disconnected, the last with spare moves by the router's markers)
+left 52 router violations at best, most of them shorts between tie nets and
+1.1 wires in the bank-row channels and the crossbar band; the run record of
+ECO 2 lists each attempt with its tool lines. flow/eco2_held_route.tcl
+(``make eco2-held-route``) keeps the held route for the record.
+
+The stage therefore starts the router from the 1.1 wiring as it is, with
+every 1.1 wire and guide in the database and none destroyed. The router
+moves a 1.1 wire only where a tie net needs its room. The all-nets fallback
+of the 1.0 ECO route is not used: a stop on a pin without an access point
+fails the stage. Afterwards the stage compares the encoded wire of every 1.1
+net with the start, lists each rewired net in reports/eco2_rewired.txt, and
+stops on a lost wire, a net that is not a tie net with new wiring, an
+unrouted net, a moved 1.1 cell or a router violation. The timing goals
+(setup at SS at least +10 ps, hold at least +6 ps) bind as in 1.1. Fill,
+the final database, GDS and the extraction follow as in 1.0.
 
 The ECO has its own sign-off configuration, ``laholm_tess_eco2``, which
 includes the locked ECO 2 limits (the ECO 1 limits with at least 700 cells

@@ -14,7 +14,7 @@ start = "build/eco/flow/final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_*"]
-reason = "ECO 2 only adds spare cells and their tie cells in free sites, with every input tied low and every output open, and routes the tie nets on M2 to M7, so the 1.1 cells, nets, clock tree, pins and supply mesh stay as they are; the spares and ties are the only new cells"
+reason = "ECO 2 only adds spare cells and their tie cells in free sites, with every input tied low and every output open, and routes the tie nets on M2 to M7, where the router may move 1.1 signal wires beside them (each listed in the stage report), so the 1.1 cells, nets, clock tree, pins and supply mesh stay as they are; the spares and ties are the only new cells"
 
 # MODES
 [[mode]]

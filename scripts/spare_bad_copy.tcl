@@ -30,8 +30,14 @@ if {![llength $nearest]} {
 lassign $nearest distance flop net
 
 # SCAN ENABLE ONTO THE D NET
+# The spares and their tie nets are dont_touch in the database, which
+# forbids the edit: the copy clears it on this spare and the two nets only.
 set pin [$spare findITerm SE]
 set tie [$pin getNet]
+$spare setDoNotTouch 0
+foreach edited [list $tie $net] {
+    if {$edited ne "NULL" && [$edited isDoNotTouch]} { $edited setDoNotTouch 0 }
+}
 set tie_name [expr {$tie eq "NULL" ? "no net" : [$tie getName]}]
 if {$tie ne "NULL"} { $pin disconnect }
 $pin connect $net

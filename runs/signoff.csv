@@ -29,3 +29,18 @@ laholm_tess_eco1,setup_slack_ns,0.011298
 laholm_tess_eco1,synth_cells,64444
 laholm_tess_eco1,timed_endpoints,44354
 laholm_tess_eco1,wire_length_um,863613
+laholm_tess_eco2,bench_read_latency_cycles,5
+laholm_tess_eco2,bench_vertices_per_lane_cycle,1
+laholm_tess_eco2,cell_area_um2,11107.7
+laholm_tess_eco2,core_area_um2,30058.3
+laholm_tess_eco2,die_area_um2,30857.4
+laholm_tess_eco2,excepted_endpoints,264
+laholm_tess_eco2,exceptions,15
+laholm_tess_eco2,hold_slack_ns,0.013258
+laholm_tess_eco2,max_delays_ns,0.889
+laholm_tess_eco2,period_ns,0.889
+laholm_tess_eco2,power_mw,101.899
+laholm_tess_eco2,setup_slack_ns,0.011196
+laholm_tess_eco2,synth_cells,64444
+laholm_tess_eco2,timed_endpoints,44354
+laholm_tess_eco2,wire_length_um,865373

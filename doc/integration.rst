@@ -76,10 +76,29 @@ Changes in release 1.2
 
 Release 1.2 is ECO 2 on the release 1.1 database. It adds spare cells for
 metal-only fixes and changes no function and no 1.1 cell, so ports, pins,
-pin order, outline and the M8/M9 mesh are those of 1.1. It is not yet
-released: its tie nets are not routed clean (runs/2026-12-23-eco2-spare-cells.rst),
-and the figures here come from its placed database. Until it is, the chip
-takes 1.1.
+pin order, outline and the M8/M9 mesh are those of 1.1. Release 1.2 is
+commit c296245, the thirteenth run (runs/2026-12-24-thirteenth-run-release-1-2.rst).
+The figures in this section come from the ECO 2 run on the main build at
+6f212b9 (runs/2026-12-23-eco2-spare-cells.rst, section The route stage and
+sign-off) and its ``signoff run`` of ``laholm_tess_eco2`` (SIGNOFF PASS);
+the thirteenth run's ECO 2 final DEF is identical to that run's, and its
+sign-off read the same figures.
+
+* 1,386 cells were added (1,134 spares and 252 TIELOx1), and no 1.1 cell
+  was moved, removed or resized (sign-off's frozen check).
+* The tie nets are routed on M2 to M7. The router moved the wires of 578
+  1.1 nets next to them (listed in ``build/eco2/flow/reports/eco2_rewired.txt``),
+  and sign-off counts 822 nets rerouted, the tie nets included. V7 to M9,
+  and so the supply mesh and everything a chip-level route sees above M7,
+  are unchanged.
+* Setup at SS is +11.2 ps (1.1: +11.3 ps), on the same segmented-scan to
+  write-crossbar path; hold is +13.3 ps at FF, +21.3 ps at TT and +33.7 ps
+  at SS, as in 1.1. The port registers lie within 26.0 ps of their clock's
+  mean at SS (1.1: 25.9 ps), so the port budgets of 1.1 hold.
+* Scan chains are those of 1.1 (1,377 flops in chain 1, 9,719 in all);
+  the spare flops are on no chain.
+* Power in the workload is 101.90 mW, and the static drop is 1.05% on VDD
+  and 0.96% on VSS.
 
 The spares stand in 63 clusters of 18 cells (2 SDFHx1, 4 NAND2x1, 4 NOR2x1,
 2 AOI22x1, 2 OAI22x1, 2 INVx2, 1 XOR2x1 and 1 BUFx4) with 4 TIELOx1 each.
@@ -95,6 +114,15 @@ design plan, section ECO 2, release 1.2, derives the grid.
 (``build/eco2/flow/reports/spare_map.txt`` and ``.tsv``): each cluster's
 centre and cells, the pins on each tie, the largest distance from a
 standard cell to a cluster centre and the free spares by type.
+On the database of the run named above it read: every tie carries 10 to
+12 pins (63 ties of 10, 63 of 11 and 126 of 12); the farthest of the 84,370
+standard cells, ``_103075_`` at (137.27, 103.00) um, lies 17.06 um from the
+centre of ``spare_8_10``; the lowest spare is ``spare_14_0_OAI22_0`` at
+y = 10.26 um; and all 1,134 spares are free: 126 SDFHx1, 252 NAND2x1, 252
+NOR2x1, 126 AOI22x1, 126 OAI22x1, 126 INVx2, 63 XOR2x1 and 63 BUFx4.
+The picture runs/release-1-2.png (drawn by ``make handoff`` as
+``build/eco2/flow/spares.png``, flow/image_spares.tcl) marks each
+cluster on the 1.2 database with its name.
 
 A metal-only fix takes a spare as follows:
 

@@ -102,11 +102,13 @@ shorts, in the bank-row channels, the crossbar band, below the north-west
 block and at the control-unit clusters (spare_11_0, spare_4_1). Three
 different ways of holding every 1.1 wire (plain, with M2 access moves,
 with marker moves) missed a clean route, with 52 violations as the best
-figure. So the stage falls back as the plan allows: the held route first,
-then a route with every net free, which may reroute 1.1 nets next to the
-markers. The stage lists every 1.1 net whose wire changed, and sign-off's
-timing on the extraction judges the result against the +10 ps setup and
-+6 ps hold goals.
+figure. So the stage falls back as the plan allows: a route with every
+1.1 wire left in place but free to move, which may reroute 1.1 nets next
+to the markers. The stage lists every 1.1 net whose wire changed, and
+sign-off's timing on the extraction judges the result against the +10 ps
+setup and +6 ps hold goals. Since 6f212b9 the held route is no longer part
+of the stage; ``make eco2-held-route`` (flow/eco2_held_route.tcl) keeps it
+for the record.
 
 A probe after attempt 7, on its database with the held wires put back
 (build/eco2/flow/held_route.odb), cleared every net's guides and ran a full
@@ -150,22 +152,119 @@ rewired and the 252 tie nets were new. flow/final.tcl on that database
 Both stay above the +10 ps setup and +6 ps hold goals on this estimate.
 That database was not signed off, and no own script has run on it.
 
+The route stage and sign-off
+============================
+
+Since 6f212b9, flow/eco2_route.tcl runs the probe's route in the stage:
+one detailed route from the global-route database, with every 1.1 wire and
+guide kept and none destroyed, without the all-nets fallback (a stop on a
+pin without access fails the stage), then the wire comparison, fill and the
+final stage. ``make eco-synth eco2 THREADS=8`` in the main build, from an
+empty build folder at 6f212b9 (1.0 and 1.1 rebuilt on the way, 187 min in
+all), printed::
+
+    eco2: 252 nets to route
+    eco2: detailed route, 0 violations
+    eco2: 80484 nets compared with the start, 578 rewired, 0 lost or new, 252 tie nets wired
+
+and reports/eco2.txt read ``cells_added 1386``, ``cells_resized 0``,
+``cells_moved 0``, ``cells_relocated_for_m2_access 99``,
+``router_violations 0`` and ``start_nets_rewired 578``. Its line
+``largest_cell_to_centre_um 20.87`` is the largest distance from a spare or
+tie to the centre of its own cluster, not the distance from a standard cell
+to the nearest cluster, which the spare map gives (17.06 um); the label is
+misleading and is left as it is in this release. flow/final.tcl read +11.2
+ps setup at SS, +13.3 ps hold at FF and +33.7 ps hold at SS on the flow's
+extraction, as in the probe.
+
+``signoff run signoff/laholm_tess_eco2.toml -j 8 --record`` on that
+database (its own output folder) wrote the ``laholm_tess_eco2`` rows of
+runs/signoff.csv (c296245) and ended::
+
+    PASS  frozen       12 of 12 items passed, 275 s
+    PASS  slack        36 of 36 items passed, 337 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS laholm_tess_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 1.1 (thirteenth run's ``laholm_tess_eco1``)
+     - 1.2
+   * - setup at SS, ``func``
+     - +11.3 ps
+     - +11.2 ps (``u_segmented_scan.wr_base[4]`` to a write crossbar bank address)
+   * - setup at TT, FF
+     - +152.1 ps, +233.5 ps
+     - +152.0 ps, +233.5 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +13.3 ps
+     - +13.3 ps
+   * - hold at TT, SS
+     - +21.3 ps, +33.7 ps
+     - +21.3 ps, +33.7 ps
+   * - cells added, removed, resized, moved (frozen)
+     - 25, 0, 0, 0 against 1.0
+     - 1,386, 0, 0, 0 against 1.1
+   * - nets rerouted (frozen)
+     - 84 against 1.0
+     - 822 against 1.1
+   * - placed cells
+     - 78,867
+     - 80,253
+   * - cell area
+     - 10,945.2 um2
+     - 11,107.7 um2
+   * - wire length
+     - 863,613 um
+     - 865,373 um
+   * - power at TT
+     - 101.89 mW
+     - 101.90 mW
+   * - static drop, VDD and VSS
+     - 1.05%, 0.96%
+     - 1.05%, 0.96%
+   * - port registers, worst at SS
+     - 25.9 ps
+     - 26.0 ps (0 of 1,276 over 44.45 ps)
+
+The frozen check found no change to ports, placement, pins, pin order,
+outline, clock tree, logic or V7 to M9, with ``spare_*`` the only
+exception. Its ``nets_rerouted`` of 822 counts the tie nets and the 1.1
+nets whose routing changed; the stage's own comparison counted 578 rewired
+1.1 nets by their encoded wires.
+
+Own scripts on that database (``make eco2-...`` in the main build)::
+
+    spare_map: all checks passed, 63 clusters, 1134 of 1134 spares free
+    INFO 84370 standard cells, farthest from a cluster centre: _103075_ at (137.27 103.00), 17.06 um from spare_8_10
+    check_floorplan: all checks passed
+    check_clocks: all checks passed   (PASS 1343 port registers within 30 ps of their clock's mean at SS and FF, worst 26.0 ps)
+    scan-shift: PASS, 8 chains of 1375/1377/1376/1375/1376/1376/1376/88 flops (9719 in all) shifted 2882 cycles with no X, 1386 spare cells on 252 ties (262 s)
+    four-state: PASS (patched RTL)
+    release-digests: the 1.0 placed, clock-tree and final DEF and the 1.1 final DEF: OK
+
+``make eco2-check-spare-bad`` first failed in its own copy step, not in the
+check: the spares are dont_touch in the database, and moving the spare
+flop's SE stopped with ``[ERROR ODB-0370] Attempt to disconnect term SE of
+dont_touch instance spare_0_0_SDFH_0``. The copy now clears dont_touch on
+that spare and its two nets (d809228), and the floorplan check then failed
+on the copy as it must::
+
+    FAIL 1386 spare cells tied low within their clusters by 252 ties
+         spare_0_0_SDFH_0/SE is on _011004_, not on a TIELO of spare_0_0
+    check_floorplan: 1 checks failed
+
 What is left
 ============
 
-No ECO 2 database has been routed, so ``laholm_tess_eco2`` has not been
-run beyond its lock and design checks (both pass), and none of the own
-scripts has run on an ECO 2 database. The own scripts' spare handling
-(floorplan check, scan shift, spare map and the copy with a spare flop's SE
-on a functional net) was run on scratch databases with hand-placed clusters
-and on the placed ECO 2 database, not on a routed one.
+S1 as planned, no 1.1 wire changed, was missed by three different ways of
+holding the wiring (best 52 violations); the stage rewires 578 1.1 nets,
+with the timing goals met in sign-off. The release run of 1.2 is recorded
+in runs/2026-12-24-thirteenth-run-release-1-2.rst.
 
-The next step is to make the free route of the probe the stage's fallback
-after the held route, without the all-nets fallback of the 1.0 script, with
-the stage listing every rewired 1.1 net, and to sign off its database, whose
-``nets_rerouted`` will then exceed the 252 tie nets. The release run (``make
-signoff`` from a clean checkout) follows once the stage routes clean.
-
-``make release-digests`` passed on the main build, and failed as it must on
-a copy of runs/release_def_sha256.txt with one digit of the 1.1 digest
-changed (``build/eco/flow/final.def: FAILED``).
+``make release-digests`` passed on the main build before 6f212b9,
+and failed as it must on a copy of runs/release_def_sha256.txt with one
+digit of the 1.1 digest changed (``build/eco/flow/final.def: FAILED``).

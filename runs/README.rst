@@ -665,6 +665,26 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      -
      - 2026-12-23-eco2-spare-cells.rst
+   * - ECO 2 route stage in make (no wire held, no all-nets fallback), main build from an empty folder; 578 1.1 nets rewired
+     - 6f212b9
+     - sign-off (laholm_tess_eco2: SIGNOFF PASS, 29 passed, --record); every own script passed after d809228
+     - +11.2
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - cells 11,107.7
+     - 2026-12-23-eco2-spare-cells.rst
+   * - thirteenth full run, releases 1.0, 1.1 and 1.2, make signoff THREADS=8 from a clean checkout (6f212b9, moved to c296245 during the run); 1.0 and 1.1 DEFs byte-identical to the recorded ones, ECO 2 final DEF identical to the main build's
+     - c296245
+     - sign-off (laholm_tess, laholm_tess_eco1, laholm_tess_eco2: SIGNOFF PASS, 29, 30 and 30 passed; make signoff: every check passed; --release on ECO 2 passed)
+     - +11.2
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - cells 11,107.7
+     - 2026-12-24-thirteenth-run-release-1-2.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two
@@ -672,13 +692,17 @@ slack figures written again by ``--only slack --record`` on the ninth
 run's (ac7aaf4). Every later sign-off run compares its main figures with
 it. The ``laholm_tess_eco1`` rows are written by ``signoff run
 signoff/laholm_tess_eco1.toml --record`` on the ECO run's database
-(7c13784).
+(7c13784). The ``laholm_tess_eco2`` rows are written by ``signoff run
+signoff/laholm_tess_eco2.toml --record`` on the ECO 2 database of the main
+build (6f212b9, committed as c296245).
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
 of the tenth run's placed and final databases (9217de1), scaled to 1,000
 pixels and 256 colours with ImageMagick's ``convert``. runs/release.png
 is flow/image_release.tcl (``make eco1-handoff``) of the ECO run's final
-database, scaled the same way.
+database, scaled the same way. runs/release-1-2.png is flow/image_spares.tcl (``make
+handoff``) of the ECO 2 final database of the main build (6f212b9), scaled
+the same way.
 
 Surviving mutants
 =================

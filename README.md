@@ -11,32 +11,43 @@ the mode, clamps, watermark and counters. The block is hardened flat in
 ASAP7 at 1.125 GHz at the SS corner, with 22 register-file macros, and the
 chip carries 12 copies.
 
-![Release 1.1 layout](runs/release.png)
+![Release 1.2 layout with the spare clusters](runs/release-1-2.png)
 
-The picture shows the release 1.1 database without its signal wiring: the
-16 vertex banks in mirrored pairs across the middle of the die, the index
-ring and the stacked patch queue in the north-west, the placed cells with
-the crossbar columns below the bank row, and the M9 (vertical) and M8
-(horizontal, translucent) supply straps. It is flow/image_release.tcl on
-the final database of release 1.1. `runs/final.png` is the full
-routed view of the 1.0 database (tenth run, 9217de1) and `runs/place.png`
-its placed view.
+The picture shows the release 1.2 database without its signal wiring, with
+each of the 63 spare clusters boxed in magenta and named by its grid index:
+the 16 vertex banks in mirrored pairs across the middle of the die, the
+index ring and the stacked patch queue in the north-west, the crossbar
+columns below the bank row, and the M9 (vertical) and M8 (horizontal,
+translucent) supply straps. It is flow/image_spares.tcl on the 1.2 final
+database of the main build at 6f212b9, scaled to 1,000 pixels.
+`runs/release.png` is the same view of release 1.1 without the clusters,
+`runs/final.png` the full routed view of the 1.0 database (tenth run,
+9217de1) and `runs/place.png` its placed view.
 
 ## Status
 
-**Release 1.2 (ECO 2, spare cells) is not built.** Its 63 spare clusters
-(1,134 spares and 252 ties) are placed on the 1.1 database with no 1.1 cell
-moved, and the spare map and floorplan check pass on that placed database.
-The tie nets have not been routed clean: with every 1.1 wire held, the best
-of seven attempts left 52 router violations, and the fallback to a free
-route stopped on `DRT-0218` (runs/2026-12-23-eco2-spare-cells.rst). A
-probe with the 1.0 ECO route, which holds no wire, routed the tie nets with
-0 violations, rewired 578 of the 80,484 1.1 nets and read +11.2 ps setup at
-SS and +13.3 ps hold at FF on the flow's own extraction, not signed off. So
-`laholm_tess_eco2` has run only its lock and design checks (both pass), no
-release run of 1.2 has been made, and `make handoff`, which builds the 1.2
-views, and `make signoff` fail at the ECO 2 route. The 1.1 views are
-`make handoff-1.1`.
+**Release 1.2 (ECO 2, spare cells) is signed off: SIGNOFF PASS for
+`laholm_tess_eco2`.** `make signoff THREADS=8` from a fresh clone with an empty build folder,
+run once without a stop (the thirteenth run,
+runs/2026-12-24-thirteenth-run-release-1-2.rst, 4 h 42 min), rebuilt 1.0
+and 1.1 byte for byte (their DEF digests equal the recorded ones), applied
+ECO 2 and ended with SIGNOFF PASS for `laholm_tess` (29 passed),
+`laholm_tess_eco1` (30) and `laholm_tess_eco2` (30) and `make signoff:
+every check passed`; `signoff run --release` on its ECO 2 database passed
+too. The clone was made at 6f212b9 and fast-forwarded during the run to
+c296245, which adds the `laholm_tess_eco2` rows of runs/signoff.csv and a
+fix to the spare check's failing copy, two files that no earlier step
+reads; the run record says so in full. It adds 63 spare clusters (1,134
+spares and 252 TIELOx1, 1,386 cells) to the 1.1 database with no 1.1 cell
+moved, removed or resized, and routes their tie nets on M2 to M7. Holding
+every 1.1 wire during that route, as planned, was missed by three different
+ways of holding (52 router violations at best), so the stage routes from
+the 1.1 wiring as it is, without the all-nets fallback of the 1.0 ECO
+route: 578 of the 80,484 1.1 nets were rewired beside the tie nets (sign-off
+counts 822 nets rerouted with the ties), with setup at SS +11.2 ps and hold
+at FF +13.3 ps against the goals of +10 and +6 ps
+(runs/2026-12-23-eco2-spare-cells.rst). Every standard cell lies within
+17.06 um of a cluster centre, and all 1,134 spares are free.
 
 **Release 1.1 (7c13784) and release 1.0 (dc46dc1) are signed off.** Release
 1.1 is ECO 1 on the 1.0 database: the sticky release error flag STATUS[1]
@@ -63,32 +74,32 @@ run; the tenth run of 9217de1 left identical databases) and 1.1 from the
 twelfth run (make signoff from a clean checkout of 7c13784), whose ECO
 database is identical to the ECO run's on the copied 1.0 database.
 
-| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 | 1.2: ECO 2 on the 1.1 database, 705f3b5, placed only |
+| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 | 1.2: thirteenth run, c296245 |
 |---|---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | no RTL change; not run |
-| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | no RTL change; not run |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | not run (no routed database) |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | the 1.1 RTL and bench; not run |
-| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | the 1.1 RTL and bench; not run |
-| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added at placement (1,134 spares, 252 ties), 80,253 placed |
-| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | not run (not routed) |
-| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | not run (not routed) |
-| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) | 1.1 cells: 0, 0, 0 at placement (the stage's own check) |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps | not run |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps | not run |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) | not run |
-| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells | not run |
-| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | not run |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations | tie nets not routed clean: best 52 router violations with every 1.1 wire held |
-| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL | not run |
-| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X | not run; floorplan check passes on the placed database, 1,386 spare cells on 252 ties |
-| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL | pass on the patched RTL (make eco2-four-state) |
-| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW | not run |
-| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run | not run |
-| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (no cell moved) |
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | 1.0000 (RTL and bench of 1.1) |
+| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | 5 cycles, the same runs on the 1.2 final netlist |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | bench 16 of 16, gatesim 24 of 24 (1.1 RTL and bench, 1.2 final netlist) |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | 29 of 30 and 19 of 20, the same survivors |
+| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | 99.5%, 99.2% |
+| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added (1,134 spares, 252 ties), 80,253 placed; 57,063 logic cells in sign-off's count, as in 1.1 |
+| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF |
+| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS |
+| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) | 1.1 cells: 0, 0, 0; 1,386 cells added, 822 nets rerouted (sign-off's frozen check), 578 1.1 nets rewired (the stage's count) |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps | 26.0 ps |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps | 42.4 ps, 27.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) | 0 pins over (297 ps, 17.1 fF) |
+| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells | 0.4% of 80,253 cells |
+| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations | pass; 0 router violations |
+| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL | pass, equivalence against the synthesized patched RTL |
+| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X | as 1.1 (9,719 flops, 2,882 cycles with no X); 1,386 spare cells on 252 ties, in no chain |
+| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL | pass on the patched RTL |
+| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW | 101.9 mW |
+| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run | pass (17 of 17), against the rows written by `--record` on the main build's identical ECO 2 database |
+| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (frozen check) |
 
 The integration notes give the 1.0 figures of the tenth run and what 1.1
-changes.
+and 1.2 change.
 
 Closed:
 
@@ -98,7 +109,8 @@ Closed:
 * 1.0 setup and hold in every mode and corner, slew, capacitance, port
   buffers, static IR drop, routing, DRC and LVS pass sign-off, after three
   ECO rounds, each on the extraction of the database before it.
-* The port-register window of 30 ps: 25.9 ps in 1.0 and 1.1.
+* The port-register window of 30 ps: 25.9 ps in 1.0 and 1.1, 26.0 ps in
+  1.2.
 * Repeatability: the ninth, tenth and eleventh runs left identical
   databases (runs/2026-12-23-mirroring-repeatability.rst).
 * Release 1.0: the eleventh run of dc46dc1 and `signoff run --release` on
@@ -112,30 +124,44 @@ Closed:
 * CI (`bash .ci/run`, empty home) passes at 7c13784 and at c83ea50 (the
   bench patch): 7 passed, 0 failed, about 13 min, with the ECO's lock,
   design and bench. At 705f3b5, with `--only lock,design` for
-  `laholm_tess_eco2` added: 8 passed, 0 failed, about 16 min.
-* ECO 2 so far: its locked limits copied and `signoff lock` passing, the
-  review rows S1 to S5 in the design review, 63 clusters placed on the 1.1
-  database with no 1.1 cell moved and every standard cell within 17.1 um of
-  a cluster centre, the floorplan check and scan shift exempting `spare_*`
-  flops and checking their ties, the spare map, and `make release-digests`
-  passing against the recorded 1.0 and 1.1 DEF digests.
+  `laholm_tess_eco2` added: 8 passed, 0 failed, about 16 min. At
+  6f212b9 and at c296245 (release 1.2): 8 passed, 0 failed, about 12 min.
+* ECO 2 on the 1.1 database, release 1.2: its locked limits copied and
+  `signoff lock` passing, the review rows S1 to S5, 63 clusters with no 1.1
+  cell moved, removed or resized, the tie nets routed with 0 router
+  violations, `laholm_tess_eco2` SIGNOFF PASS (29 passed) with setup +11.2
+  ps at SS and hold +13.3 ps at FF, and every own script on its database:
+  floorplan and scan check, clock check, scan shift, four-state, spare map
+  and the failing copy with a spare flop's SE on a functional net.
+* Release 1.2: the thirteenth run, one uninterrupted `make signoff` from a
+  clean checkout that signs off all three levels, and `signoff run
+  --release` on its ECO 2 database. `make handoff` writes the 1.2 views.
+* The bench patch of c83ea50 ran in full `make signoff` runs of 1.1 and
+  1.2 (the thirteenth run).
 
 Open:
 
-* Release 1.2: the ECO 2 tie-net route (52 violations at best with every
-  1.1 wire held, the free-route fallback stopped on `DRT-0218`), then its
-  sign-off, the own scripts on its routed database, its views and picture,
-  and one `make signoff` from a clean checkout that signs off 1.0, 1.1 and
-  1.2. Until then `make handoff` and `make signoff` fail at that route.
-* The bench patch of c83ea50 has not yet run in a full `make signoff`.
-* Setup at SS is +11.3 ps in both releases, the ECO's goal of +10 ps met
-  with 1.3 ps to spare.
+* No full run has yet started at the 1.2 commit itself: the thirteenth
+  run started at 6f212b9 and moved to c296245 during its ECO 1 sign-off
+  (two files that the earlier steps do not read). The next full run from
+  a clean checkout settles it.
+* S1 as planned: no 1.1 wire was to change during the ECO 2 route. Three
+  different ways of holding every 1.1 wire as fixed shapes left 52 router
+  violations at best (shorts between tie nets and 1.1 wires in the
+  bank-row channels and the crossbar band), so 578 1.1 nets were rewired.
+  The timing goals hold, and V7 to M9 are unchanged.
+* Setup at SS is +11.3 ps in 1.0 and 1.1 and +11.2 ps in 1.2, the ECO
+  goal of +10 ps met with 1.2 ps to spare, so a metal-only fix on a path
+  near the write crossbar has little room.
+* The line `largest_cell_to_centre_um` of the ECO 2 stage's report
+  (reports/eco2.txt, 20.87 um) is the largest distance from a spare to
+  the centre of its own cluster, not the standard-cell figure of the spare
+  map (17.06 um); its label is to be corrected after the release.
 * A second mutant draw (`--seed 2`), run as a probe on the patched RTL,
   left three survivors in 1.0 logic. The bench patch after 7c13784 catches
   one (a late ERROR after a fabric reset); two are argued equivalent in
-  practice, and the twelfth run did not include that bench change
-  (runs/README.rst). Neither draw placed a mutant in the flag's logic,
-  which hand-made mutations of `release_flag` cover instead.
+  practice (runs/README.rst). Neither draw placed a mutant in the flag's
+  logic, which hand-made mutations of `release_flag` cover instead.
 
 ## Releases
 
@@ -154,7 +180,13 @@ Each release is named by its commit.
   limits) and by every own script. Its final DEF has sha256
   cb1583f0... (runs/2026-12-23-twelfth-run-release-1-1.rst). Later
   commits change documents and the bench patch only.
-* Estimates in both: the register files have one typical timing view at
+* 1.2: c296245, the thirteenth run. ECO 2 on the 1.1 database (63 spare
+  clusters), signed off by `signoff` (`laholm_tess_eco2`, release bars
+  included, with its frozen check against 1.1) and by every own script.
+  Its final DEF has sha256 2a2db662...
+  (runs/2026-12-24-thirteenth-run-release-1-2.rst). Later commits change
+  documents only.
+* Estimates in all three: the register files have one typical timing view at
   every corner (218 ps access, 50 ps setup and hold), and their power (2.5
   and 1.0 mW) is the specification's figure, not a characterized one.
   Every path through a register file, the power figure and the static

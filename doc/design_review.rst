@@ -441,3 +441,92 @@ checks.
        cluster.
      - The spare map's pins on each tie, the floorplan check's tie loads,
        and sign-off's fanout check
+
+
+ECO 3, release 1.3
+==================
+
+The plan of the metal-only fix was reviewed before any work on it, against
+the requirements, the whole plan, the sign-off command's rules for frozen,
+equivalence and closing, and the register bank and bridge RTL, the ECO 1
+and ECO 2 stages, their run records and the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan moved ID[15:8] from 0x01 to 0x02. A driver of releases 1.0
+       to 1.2 identifies the block by ID[31:8] = 0x7E5501, so on 1.3 it
+       would find none of the 12 instances, and a metal-only fix must run
+       the base release's software.
+     - high
+     - ID stays 0x7E550106. REVISION goes into STATUS[15:8], which reads 0
+       in 1.0 to 1.2 and 1 from 1.3, from the same STATUS read decode that
+       bit 2 needs.
+     - The bench's ``config_error`` test (ID and REVISION) on the 1.3 RTL
+       and on both gate netlists in sign-off, and the hand-made mutant
+       ``revision_wrong`` (``make eco3-mutants``)
+   * - M2
+     - The plan reused a write strobe and address decode that the 1.2
+       netlist does not hold. ECO 1 needed 11 gates of types that no spare
+       cluster holds to decode from the bridge's registers, and a set built
+       on ``eco1_clear_access`` alone lacks the bridge clear, so a MODE
+       write that a fabric reset drops would still set the flag.
+     - high
+     - The gate list stands in the design plan (section ECO 3, release 1.3)
+       against the 1.2 netlist: 29 spares of three clusters, reusing
+       ``eco1_address_high``, ``eco1_clear_access`` and
+       ``eco1_status_upper``, with every write term qualified by the
+       bridge clear as the bridge's own register write is.
+     - The gate list in the plan and the stage's gate list as built
+       (reports/eco3_gates.tsv), sign-off's equivalence against the
+       synthesized 1.3 RTL, and the bench's fabric reset during a MODE or
+       CLAMP write
+   * - M3
+     - The plan's REVISION edit freed an input of bit 8's read logic onto a
+       tie net. Every tie is a TIELOx1, and where synthesis mapped the OR as
+       a NAND of inverted terms the freed input must sit at 1, so bit 8
+       would read 1 for every register. The own checks also reject a tie
+       that drives a cell outside its cluster.
+     - medium
+     - No input of a 1.2 cell is freed. The terms of bits 2 and 8 are ORed
+       in at the D pins of the core-side read data register, as ECO 1 did
+       for bit 1, and the ties lose only the pins of used spares.
+     - The bench's reads of every register on both gate netlists in
+       sign-off, and the floorplan check of tie nets on the ECO 3 database
+   * - M4
+     - The bench list left out the cases where the set goes wrong: a fabric
+       reset during a MODE or CLAMP write, resets in mid-traffic with an
+       access in the first cycle that accepts one, and WATERMARK or counter
+       writes while busy. WATERMARK is the word beside CLAMP, so a decode
+       that drops an address bit sets the flag on it, and equivalence
+       compares the netlist only with the patched RTL.
+     - medium
+     - The bench covers each case, and hand-made mutants stand for a set on
+       a dropped write, a set on a WATERMARK write, a set on a counter
+       clear, a clear without bit 2 and a wrong REVISION.
+     - The bench on RTL and both gate netlists, and ``make eco3-mutants``,
+       which fails unless every hand-made mutant is killed
+   * - M5
+     - Joining the spare flop's clock pin rewires the register bank's leaf,
+       which moves the clock arrival at every flop on it, and the router
+       may move neighbouring clock wires. The plan timed only the new scan
+       hop at FF against the bare 6 ps on an estimate, while ECO 1 read
+       -0.2 to +6.6 ps between its estimate and the extraction, and no cell
+       may change after the route.
+     - medium
+     - Before routing, the stage times both new hops and every flop of each
+       candidate leaf, chooses the spare flop, leaf and follower that keep
+       12 ps of hold, and times the choice again in each mode at SS, TT and
+       FF. The route stage stops if any other clock net's wiring changed,
+       and the arrivals at every flop of the leaf are reported before and
+       after.
+     - reports/eco3_candidates.tsv and eco3_timing_*.txt before routing,
+       the route stage's clock-net comparison, and sign-off's setup and
+       hold on the extraction

@@ -667,11 +667,13 @@ register is ignored and answers OKAY. A write to a counter (RW0) clears it to
      - [10:0] watermark, higher bits ignored on write
    * - 0x010
      - STATUS
-     - RO
-     - 1
+     - RO, bit 2 W1C
+     - 0x00000101
      - [0] IDLE: patch queue, factor unit, scan window and lanes empty,
        [1] RELEASE_ERROR: a release was dropped (new in release 1.1, see
-       Release)
+       Release), [2] CONFIG_ERROR: MODE or CLAMP was written while IDLE was
+       clear (new in release 1.3, see Configuration error), [15:8]
+       REVISION: 1 (new in release 1.3)
    * - 0x014
      - OCCUPANCY
      - RO
@@ -712,6 +714,41 @@ register is ignored and answers OKAY. A write to a counter (RW0) clears it to
 Bits not listed read 0. MODE and CLAMP may be changed only while
 STATUS.IDLE is set. WATERMARK may be changed at any time.
 
+In releases 1.0 to 1.2 STATUS resets to 1 and bits 15:2 read 0, so REVISION
+reads 0 there. ID is 0x7E550106 in every release, so releases 1.0, 1.1 and
+1.2 cannot be told apart by a register.
+
+Configuration error
+-------------------
+
+Release 1.3 adds STATUS.CONFIG_ERROR, a sticky flag that reports a break of
+the rule above.
+
+* The flag is set in the cycle in which a write of MODE or CLAMP takes effect
+  in the core register bank while the IDLE level that STATUS returns in that
+  cycle is 0. The write itself takes effect as before.
+* Writes of any other offset never set it, ID, WATERMARK, STATUS,
+  OCCUPANCY, the counters and unmapped offsets included, whether the block
+  is idle or not.
+* A write that the bridge drops, because a fabric reset aborted it before it
+  took effect, sets nothing. An aborted write that did take effect sets the
+  flag as any other write does. So after a fabric reset during a MODE or
+  CLAMP write while busy, the flag is 1 exactly when the register holds the
+  written value (for a value that differs from the old one).
+* A write of STATUS with bit 2 high clears the flag (write one to clear). A
+  write of STATUS with bit 2 low leaves it as it is. Writes never change
+  STATUS bits 0, 1 and 15:8.
+* A core reset clears the flag. A fabric reset alone leaves it as it is.
+* A set and a clear never fall in one cycle, because each comes from a
+  register write of its own.
+
+IDLE is registered in the register bank, and the cycle in which a write
+lands is not visible at the pins. The flag is therefore defined only for a
+write whose access, from its address phase to its completing cycle, lies
+inside a stretch in which STATUS.IDLE stays at one level, with at least 10
+``core_clk`` cycles of that level on either side. A write near a change of
+IDLE may set the flag or not (order free).
+
 
 Resets
 ======
@@ -740,8 +777,9 @@ A core reset alone does the following:
 
 A fabric reset alone aborts the AHB access in flight. The core side
 completes or drops that access, and either is allowed. The core registers
-keep their values, STATUS.RELEASE_ERROR and RELEASE_ERROR_COUNT included, and
-traffic on the data ports goes on undisturbed.
+keep their values, STATUS.RELEASE_ERROR, STATUS.CONFIG_ERROR and
+RELEASE_ERROR_COUNT included, and traffic on the data ports goes on
+undisturbed.
 
 Either reset clears both halves of the AHB bridge. Each reset is
 synchronized into the other domain and stretched there to at least four
@@ -861,7 +899,8 @@ Registers
 * A write of MODE or CLAMP while STATUS.IDLE is clear applies from the next
   patch to leave the queue. A patch that leaves in the cycle of the write may
   use either value (order free). Software must write them only while
-  STATUS.IDLE is set.
+  STATUS.IDLE is set. From release 1.3 such a write sets
+  STATUS.CONFIG_ERROR (see Configuration error).
 * A counter cleared in a cycle in which it also counts ends at 0 or at the
   count of that cycle (order free). A read returns the value of some cycle
   during the access.

@@ -862,3 +862,260 @@ added and none resized) and freezes ports, placement, pins, pin order,
 outline, clock tree and logic, with V7 to M9 untouched, against the 1.1
 final database. Only ``spare_*`` is excepted. Design, bench and synthesized
 netlist are those of 1.1.
+
+
+ECO 3, release 1.3
+==================
+
+Release 1.2 holds 63 spare clusters. ECO 3 is a metal-only fix with them on
+the 1.2 database: no cell is added, removed, moved or resized, and the fill
+stays. It adds two fields to STATUS (see the interface specification,
+section AHB-Lite slave):
+
+* STATUS[2] CONFIG_ERROR, a sticky flag set by a write of MODE or CLAMP
+  that lands while the IDLE level that STATUS returns is 0, cleared by a
+  core reset and by a write of STATUS with bit 2 high.
+* STATUS[15:8] REVISION, which reads 1. ID stays 0x7E550106, so drivers of
+  earlier releases still find the block.
+
+The RTL and bench changes are eco/rtl_eco3.patch and eco/tb_eco3.patch,
+applied after the 1.1 patches to copies under build/eco3/src. Hand-made
+mutants in tests/cases/eco3_mutants stand for the faults that the random
+draw can miss (``make eco3-mutants``).
+
+Gate list
+---------
+
+The 1.2 netlist has no write strobe or address decode for words 0x001,
+0x002 or 0x004, so the fix decodes from the bridge's registers, as ECO 1
+did. Every register term is a QN net (the scan flops have no Q). Three nets
+of ECO 1 are reused: ``eco1_address_high`` (address bits 8 to 4 zero),
+``eco1_clear_access`` (state 1 of a write) and ``eco1_status_upper``
+(address bits 0, 1, 3 and 9 zero and state bit 1 low). Every write term is
+qualified as the bridge's own register write is: no reset notice in
+either direction and no fabric reset echo. The bridge clear's reset term
+reaches the flag through its next state, which takes the register bank's
+reset directly.
+
+The 1.2 nets that the fix reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Register or cell pin
+     - 1.2 net
+     - Meaning
+   * - ``u_reg_bridge.register_address[0]``, ``[1]``, ``[2]``, ``[3]``,
+       ``[9]`` QN
+     - ``_005200_``, ``_005201_``, ``_005202_``, ``_005203_``,
+       ``_000614_``
+     - address bit is 0
+   * - ``u_reg_bridge.state[0]``, ``state[1]`` QN
+     - ``_005199_``, ``_000796_``
+     - state bit is 0
+   * - ``u_reg_bridge.access_write`` QN
+     - ``_000615_``
+     - access is a read
+   * - ``u_reg_bridge.notice_state[0]``, ``[1]`` QN
+     - ``_005263_``, ``_000890_``
+     - no core reset notice
+   * - ``u_reg_bridge.u_fabric_reset_notice_sync.q``,
+       ``u_reg_bridge.fabric_reset_echo`` QN
+     - ``_009889_``, ``_009883_``
+     - no fabric reset notice or echo
+   * - ``u_reg_bridge.register_write_data[2]`` QN
+     - ``_005211_``
+     - data bit 2 is 0
+   * - ``u_registers.idle_level`` QN
+     - ``_000733_``
+     - STATUS returns IDLE 0
+   * - ``eco1_gate_flag_next`` B
+     - ``_040238_``
+     - register bank reset
+   * - ``u_reg_bridge.acknowledge_read_data[2]``, ``[8]`` D
+     - ``_009979_``, ``_009973_``
+     - read data bits 2 and 8 as in 1.2
+
+The spares, from the register bank's cluster ``spare_0_3`` (9.25, 41.57 um)
+and its two nearest neighbours, ``spare_0_1`` (3.32, 33.34 um, 10.1 um
+away, beside the address and read data registers) and ``spare_0_2``
+(14.69, 31.33 um, 11.6 um away, beside the state and notice registers).
+Each gate goes to the cluster nearest its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 40 28
+
+   * - Gate
+     - Spare
+     - Inputs
+     - Output
+   * - 1
+     - ``spare_0_2_NAND2_0``
+     - ``eco1_clear_access``, ``eco1_address_high``
+     - ``eco3_access_high_n``
+   * - 2
+     - ``spare_0_2_NAND2_1``
+     - notice QN bits 0 and 1
+     - ``eco3_notice_quiet_n``
+   * - 3
+     - ``spare_0_2_NAND2_2``
+     - fabric notice and echo QN
+     - ``eco3_fabric_quiet_n``
+   * - 4
+     - ``spare_0_2_NOR2_0``
+     - gates 1 and 2
+     - ``eco3_write_common``
+   * - 5
+     - ``spare_0_1_XOR2_0``
+     - address 1 and 0 QN
+     - ``eco3_word_low``
+   * - 6
+     - ``spare_0_1_NAND2_2``
+     - address 9 and 3 QN
+     - ``eco3_upper_zero_n``
+   * - 7
+     - ``spare_0_2_NAND2_3``
+     - state 1 QN, address 2 QN
+     - ``eco3_state_word_n``
+   * - 8
+     - ``spare_0_3_NAND2_0``
+     - gate 5, ``idle_level`` QN
+     - ``eco3_busy_word_n``
+   * - 9
+     - ``spare_0_2_NOR2_1``
+     - gates 3 and 6
+     - ``eco3_config_upper``
+   * - 10
+     - ``spare_0_2_NOR2_3``
+     - gates 7 and 8
+     - ``eco3_config_lower``
+   * - 11
+     - ``spare_0_3_NAND2_1``
+     - gates 4 and 9
+     - ``eco3_config_common_n``
+   * - 12
+     - ``spare_0_3_INV_0``
+     - gate 10
+     - ``eco3_config_lower_n``
+   * - 13
+     - ``spare_0_3_NOR2_0``
+     - gates 11 and 12
+     - ``eco3_config_error_set``
+   * - 14
+     - ``spare_0_1_NOR2_3``
+     - address 2 QN, data 2 QN
+     - ``eco3_status_data``
+   * - 15
+     - ``spare_0_3_NAND2_2``
+     - ``eco1_status_upper``, gate 14
+     - ``eco3_status_lower_n``
+   * - 16
+     - ``spare_0_2_NOR2_2``
+     - gates 3 and 15
+     - ``eco3_status_lower``
+   * - 17
+     - ``spare_0_3_NAND2_3``
+     - gates 4 and 16
+     - ``eco3_config_error_clear_n``
+   * - 18
+     - ``spare_0_1_NOR2_0``
+     - address 2 QN, state 0 QN
+     - ``eco3_status_access``
+   * - 19
+     - ``spare_0_1_NAND2_0``
+     - ``eco1_address_high``, ``eco1_status_upper``
+     - ``eco3_status_upper_n``
+   * - 20
+     - ``spare_0_1_NAND2_1``
+     - gate 18, access write QN
+     - ``eco3_status_access_n``
+   * - 21
+     - ``spare_0_1_NOR2_1``
+     - gates 19 and 20
+     - ``eco3_status_read``
+   * - 22
+     - ``spare_0_1_NOR2_2``
+     - read data 8 D net, gate 21
+     - ``eco3_read_data_8_n``
+   * - 23
+     - ``spare_0_1_INV_0``
+     - gate 22
+     - ``eco3_read_data_8_d``, to read data 8 D
+   * - 24
+     - ``spare_0_3_SDFH_0`` or ``_1``
+     - D gate 27, CLK, SE and SI chosen by timing
+     - ``eco3_config_error_n`` (QN)
+   * - 25
+     - ``spare_0_3_INV_1``
+     - gate 24
+     - ``eco3_config_error``
+   * - 26
+     - ``spare_0_3_AOI22_0``
+     - A1 and A2 gate 13, B1 gate 25, B2 gate 17
+     - ``eco3_config_error_hold_n``
+   * - 27
+     - ``spare_0_3_NOR2_1``
+     - register bank reset, gate 26
+     - ``eco3_config_error_d``
+   * - 28
+     - ``spare_0_1_AOI22_0``
+     - A1 gate 21, A2 gate 25, B1 and B2 read data 2 D net
+     - ``eco3_read_data_2_n``
+   * - 29
+     - ``spare_0_1_INV_1``
+     - gate 28
+     - ``eco3_read_data_2_d``, to read data 2 D
+
+So the set (gate 13) is a write of word 0x001 or 0x002 (bits 9 to 2 zero,
+bits 1 and 0 differing) in state 1 with no notice or echo, while IDLE is 0,
+and the clear (gate 17) is the same write of word 0x004 with data bit 2. The
+flag loads (set or (flag and not clear)) and not reset. The STATUS read
+(gate 21) is word 0x004 in state 1 of a read, which is also the only state
+in which the read data register loads, so ORing it in at the D pins leaves
+every other word and every other cycle as in 1.2.
+
+That takes 11 spares of ``spare_0_1``, 8 of ``spare_0_2`` and 10 of
+``spare_0_3``: 11 NAND2, 10 NOR2, 4 INV, 2 AOI22, 1 XOR2 and 1 SDFH.
+Each AOI22 ties two of its inputs together, which the cell allows.
+
+The flag flop
+-------------
+
+The flag must be clocked in every cycle in which it can set or clear, so it
+hangs on an ungated ``core_clk`` leaf that clocks register bank flops,
+never on a gated leaf or a macro tap. Its SE comes from the scan-enable net
+of the flop it goes ahead of in that leaf's chain (its follower), and its SI
+from the follower's old scan input, so one chain grows by one flop. Joining
+the clock pin rewires the leaf and moves the arrival at every flop on it.
+flow/eco3.tcl therefore times each of the two spare flops of ``spare_0_3``
+on each of the three leaves nearest it, ahead of each of the three nearest
+flops of that leaf, with the changed nets estimated, and keeps the
+placement with the most hold among those that keep 12 ps on both scan hops,
+the flag's D and every flop of the leaf (twice the 6 ps goal, because ECO 1
+read up to 6.6 ps between its estimate and the extraction) and the setup
+goal. The choice is then timed again in each mode at SS, TT and FF, one
+session each, before any routing.
+
+The stage
+---------
+
+flow/eco3.tcl loads the 1.2 final database and its extraction, records the
+wiring of every net, joins the spares as listed, clears dont_touch only on
+the used spares and the changed nets (and sets it again on the ties), and
+stops before routing if any cell was added, removed, moved or resized or
+any filler differs. Every net whose pins changed loses its wire and is
+global-routed again. flow/eco3_route.tcl then routes them as ECO 2 does,
+from the 1.2 wiring as it is, with no all-nets fallback, compares every
+net's wiring with 1.2, lists the other nets that the router rewired, and
+stops if any clock net other than the chosen leaf changed. The final
+database, GDS and extraction follow as in 1.0.
+
+The ECO has its own sign-off configuration, ``laholm_tess_eco3``, which
+includes the locked ECO 3 limits (the ECO 1 limits with no cell added,
+removed, resized or moved) and freezes ports, base layers, pins, pin order,
+outline and clock tree against the 1.2 final database, with V7 to M9
+untouched. Only the spare flop that joins the clock tree is excepted.
+Design, bench, gate simulation and mutants are those of 1.3, and
+equivalence runs against the synthesized 1.3 RTL.

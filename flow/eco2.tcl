@@ -412,7 +412,7 @@ puts $handle "cells_moved [llength $moved]"
 puts $handle "nets_to_route $unwired"
 puts $handle "cells_relocated_for_m2_access [llength [lsort -unique $relocated]]"
 puts $handle "cells_left_without_m2_access $unreachable"
-puts $handle [format "largest_cell_to_centre_um %.2f" $spread]
+puts $handle [format "largest_spare_to_own_centre_um %.2f" $spread]
 puts $handle "start_wired_nets $wired"
 close $handle
 puts [exec cat $report]

@@ -19,7 +19,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export FLOW_HOME BUILD_DIR VIEWS_DIR THREADS DONT_USE_CELLS
 
 .PHONY: all views synth floorplan place groute image image-final image-release image-spares check ci-flow cts route eco final \
-	handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 scan-shift four-state check-final check-clocks signoff clean FORCE
+	handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 scan-shift four-state check-final check-clocks signoff clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -169,6 +169,25 @@ $(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco2_route.t
 # The held route of the tie nets, kept as a record (see flow/eco2_held_route.tcl).
 $(BUILD_DIR)/held_route.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco2_held_route.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS)
 	$(OPENROAD) flow/eco2_held_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco2_held_route.log
+else ifdef ECO_METAL
+# ECO 3 in its own folder (see the end of this file): the fix joins spares of
+# the 1.2 database in metal only, and is timed in each mode at each corner
+# on its estimate before the changed nets are routed as in ECO 2.
+ECO3_TIMING := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(BUILD_DIR)/reports/eco3_timing_$(mode)_$(corner).txt))
+ECO3_DEPS := $(ECO_START).odb $(ECO_START)_ss.spef $(ECO_START)_ff.spef flow/eco3.tcl flow/eco2_nets.tcl flow/eco_nets.tcl \
+	flow/port_clocks.tcl flow/clock_report.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/reports/eco3_choice.txt: $(call stamp,$(ECO3_DEPS)) $(VIEWS)
+	mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	ECO3_SESSION=choice $(OPENROAD) flow/eco3.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco3_choice.log
+
+$(BUILD_DIR)/eco_global.odb: $(call stamp,$(ECO3_DEPS) $(BUILD_DIR)/reports/eco3_choice.txt) $(VIEWS)
+	ECO3_SESSION=edit $(OPENROAD) flow/eco3.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco3.log
+
+$(ECO3_TIMING): $(BUILD_DIR)/reports/eco3_timing_%.txt: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco3_timing.tcl constraints/laholm_tess_shift.sdc)
+	ECO3_MODE=$(word 1,$(subst _, ,$*)) ECO3_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/eco3_timing.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco3_timing_$*.log
+
+$(BUILD_DIR)/eco.odb: $(call stamp,$(BUILD_DIR)/eco_global.odb flow/eco3_route.tcl flow/eco2_nets.tcl flow/eco_nets.tcl $(STAGE_DEPS)) $(VIEWS) $(ECO3_TIMING)
+	$(OPENROAD) flow/eco3_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco3_route.log
 else
 # ECO 1 in its own folder (see the end of this file): the flag's gate edits
 # and the hold repair on the 1.0 final database, in one session with the
@@ -217,7 +236,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
 # The documented target gives the newest release, and each release keeps
 # its own target.
-handoff: handoff-1.2
+handoff: handoff-1.3
 handoff-1.0: handoff-views
 
 $(BUILD_DIR)/final_ss.spef $(BUILD_DIR)/final_ff.spef: $(BUILD_DIR)/final.odb
@@ -304,42 +323,52 @@ def-digests: $(BUILD_DIR)/final.odb
 	cd $(BUILD_DIR) && sha256sum views_work/place.def views_work/cts.def final.def | tee reports/def_sha256.txt
 
 # SIGN-OFF
-# Every own check and the whole sign-off run of 1.0, then the ECO, its own
-# checks and its sign-off run, each run even when another failed, so that
-# one pass gives every result. The target fails if any did.
-SIGNOFF_CHECKS := check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb"
+# Every own check and the whole sign-off run of each release, each run even
+# when another failed, so that one pass gives every result. A release's
+# checks and sign-off run in the background beside the next ECO stage, with
+# their own thread count, and each writes its failures to a file of its own.
+# The target fails if any check did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_DIR := build/signoff-make
+SIGNOFF_CHECKS := check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb" def-digests
 ECO1_CHECKS := eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
 ECO2_CHECKS := eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
-signoff: final handoff-1.0
-	@failed=""; \
-	for target in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+ECO3_CHECKS := eco3-report eco3-check-final eco3-check-spare-bad eco3-check-clocks eco3-four-state eco3-scan-shift eco3-spare-map
+
+# One release: its own checks, then its sign-off run, whose log must end in
+# SIGNOFF PASS. Arguments: name, configuration, log folder, checks.
+release_signoff = failures=$(SIGNOFF_DIR)/$(1).failed; : > $$failures; \
+	for target in $(4); do \
+		$(MAKE) --no-print-directory $$target || echo $$target >> $$failures; \
 	done; \
-	signoff run signoff/laholm_tess.toml -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
-	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/logs/signoff.log || failed="$$failed signoff-verdict"; \
-	$(MAKE) --no-print-directory def-digests || failed="$$failed def-digests"; \
-	if $(MAKE) --no-print-directory eco-synth handoff-1.1; then \
-		for target in $(ECO1_CHECKS); do \
-			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-		done; \
-		signoff run signoff/laholm_tess_eco1.toml -j $(THREADS) 2>&1 | tee $(ECO_FLOW)/logs/signoff.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff-eco1"; \
-		grep -q '^SIGNOFF PASS' $(ECO_FLOW)/logs/signoff.log || failed="$$failed signoff-eco1-verdict"; \
-	else \
-		failed="$$failed eco1"; \
-	fi; \
-	if $(MAKE) --no-print-directory handoff-1.2; then \
-		for target in $(ECO2_CHECKS); do \
-			$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-		done; \
-		signoff run signoff/laholm_tess_eco2.toml -j $(THREADS) 2>&1 | tee $(ECO2_FLOW)/logs/signoff.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff-eco2"; \
-		grep -q '^SIGNOFF PASS' $(ECO2_FLOW)/logs/signoff.log || failed="$$failed signoff-eco2-verdict"; \
-	else \
-		failed="$$failed eco2"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	mkdir -p $(3); \
+	signoff run $(2) -j $(SIGNOFF_JOBS) > $(3)/signoff.log 2>&1 || echo signoff-$(1) >> $$failures; \
+	grep -q '^SIGNOFF PASS' $(3)/signoff.log || echo signoff-$(1)-verdict >> $$failures; \
+	tail -3 $(3)/signoff.log
+
+# The hand-made mutants need only the 1.3 sources, so they run beside the
+# 1.0 flow, single-threaded.
+signoff:
+	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR); \
+	( $(MAKE) --no-print-directory eco3-mutants || echo eco3-mutants > $(SIGNOFF_DIR)/mutants.failed ) > $(SIGNOFF_DIR)/mutants.log 2>&1 & \
+	mutants=$$!; \
+	$(MAKE) --no-print-directory final handoff-1.0 || echo final > $(SIGNOFF_DIR)/stages.failed; \
+	( $(call release_signoff,1.0,signoff/laholm_tess.toml,$(BUILD_DIR)/logs,$(SIGNOFF_CHECKS)) ) > $(SIGNOFF_DIR)/1.0.log 2>&1 & \
+	background=$$!; \
+	$(MAKE) --no-print-directory eco-synth handoff-1.1 || echo eco1 >> $(SIGNOFF_DIR)/stages.failed; \
+	wait $$background; cat $(SIGNOFF_DIR)/1.0.log; \
+	( $(call release_signoff,1.1,signoff/laholm_tess_eco1.toml,$(ECO_FLOW)/logs,$(ECO1_CHECKS)) ) > $(SIGNOFF_DIR)/1.1.log 2>&1 & \
+	background=$$!; \
+	$(MAKE) --no-print-directory handoff-1.2 || echo eco2 >> $(SIGNOFF_DIR)/stages.failed; \
+	wait $$background; cat $(SIGNOFF_DIR)/1.1.log; \
+	( $(call release_signoff,1.2,signoff/laholm_tess_eco2.toml,$(ECO2_FLOW)/logs,$(ECO2_CHECKS)) ) > $(SIGNOFF_DIR)/1.2.log 2>&1 & \
+	background=$$!; \
+	$(MAKE) --no-print-directory eco3-synth handoff-1.3 || echo eco3 >> $(SIGNOFF_DIR)/stages.failed; \
+	wait $$background; cat $(SIGNOFF_DIR)/1.2.log; \
+	$(call release_signoff,1.3,signoff/laholm_tess_eco3.toml,$(ECO3_FLOW)/logs,$(ECO3_CHECKS)); \
+	wait $$mutants; tail -8 $(SIGNOFF_DIR)/mutants.log; \
+	failed=$$(cat $(SIGNOFF_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 # ECO 1, RELEASE 1.1
@@ -441,9 +470,78 @@ eco2-scan-shift: eco2
 eco2-spare-map: eco2
 	SPARE_DB=$(ECO2_FLOW)/final.odb SPARE_REPORT=$(ECO2_FLOW)/reports/spare_map $(OPENROAD) scripts/spare_map.tcl 2>&1 | tee $(ECO2_FLOW)/logs/spare_map.log
 
-# The 1.0 and 1.1 DEFs against the digests of the release runs.
-release-digests: def-digests eco1
+# The 1.0, 1.1 and 1.2 DEFs against the digests of the release runs.
+release-digests: def-digests eco2
 	sha256sum -c runs/release_def_sha256.txt
 
+# ECO 3, RELEASE 1.3
+# A metal-only fix on the spares of the 1.2 database, made in build/eco3/flow
+# by this file again. The 1.1 patches and then the two ECO 3 patches are
+# applied to copies under build/eco3/src.
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_FLOW := $(ECO3_DIR)/flow
+ECO3_PATCHES := $(ECO_PATCHES) eco/rtl_eco3.patch eco/tb_eco3.patch
+ECO3_TESTS := $(ECO_TESTS) registers:config_error
+ECO3_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO3_FLOW) VIEWS_DIR=$(ECO3_FLOW)/views ECO_START=$(ECO2_FLOW)/final ECO_METAL=1
+
+.PHONY: eco3-sources eco3-synth eco3 eco3-report eco3-check-final eco3-check-spare-bad eco3-check-clocks eco3-four-state eco3-scan-shift eco3-spare-map eco3-mutants
+eco3-sources: $(ECO3_DIR)/design.json
+
+$(ECO3_DIR)/design.json: $(HASH_DIR)/rtl_files.list $(call stamp,$(RTL_FILES) tb/laholm_tess_tb.sv design.json $(ECO3_PATCHES) eco/patched_design.py)
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb $(ECO3_SRC)/
+	for file in $(ECO3_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO3_SRC) < $$file || exit 1; done
+	python3 eco/patched_design.py design.json $(ECO3_SRC) $@ $(ECO3_TESTS:%=--append %)
+
+eco3-synth: eco3-sources
+	$(ECO3_MAKE) RTL_FILES="$(sort $(wildcard $(ECO3_SRC)/rtl/*.sv))" $(ECO3_FLOW)/synth.v
+
+eco3: eco2
+	$(ECO3_MAKE) final
+
+handoff-1.3: eco3
+	$(ECO3_MAKE) handoff-views image-spares
+
+# The flag's leaf arrivals and the fix's endpoints on the ECO's extraction.
+eco3-report: eco3
+	BUILD_DIR=$(ECO3_FLOW) VIEWS_DIR=$(ECO3_FLOW)/views $(OPENROAD) flow/eco3_report.tcl 2>&1 | tee $(ECO3_FLOW)/logs/eco3_report.log
+
+eco3-check-final: eco3
+	CHECK_DB=$(ECO3_FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO3_FLOW)/logs/check_final.log
+
+# A copy with the used spare flop's scan enable back on a tie of its cluster
+# must fail the floorplan check on that flop.
+eco3-check-spare-bad: eco3
+	mkdir -p $(ECO3_FLOW)/views_work
+	BAD_IN=$(ECO3_FLOW)/final.odb BAD_OUT=$(ECO3_FLOW)/views_work/eco3_bad.odb $(OPENROAD) scripts/eco3_bad_copy.tcl 2>&1 | tee $(ECO3_FLOW)/logs/eco3_bad_copy.log
+	flop=$$(sed -n 's|^eco3_bad_copy: \(spare_[0-9]*_[0-9]*_SDFH_[0-9]*\)/SE moved .*|\1|p' $(ECO3_FLOW)/logs/eco3_bad_copy.log); \
+	[ -n "$$flop" ] || { echo "eco3_bad_copy: no spare flop named in its log"; exit 1; }; \
+	if CHECK_DB=$(ECO3_FLOW)/views_work/eco3_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(ECO3_FLOW)/logs/check_eco3_bad.log 2>&1; then \
+		cat $(ECO3_FLOW)/logs/check_eco3_bad.log; echo "check_floorplan: passed $$flop with its SE on a tie"; exit 1; fi; \
+	cat $(ECO3_FLOW)/logs/check_eco3_bad.log; \
+	grep -q '^FAIL eight scan chains within their clock domains' $(ECO3_FLOW)/logs/check_eco3_bad.log && \
+		grep -qxF "     $$flop SE is not on scan_en" $(ECO3_FLOW)/logs/check_eco3_bad.log
+	cp $(ECO3_FLOW)/logs/check_eco3_bad.log $(ECO3_FLOW)/reports/check_eco3_bad.txt
+
+eco3-check-clocks: eco3
+	CHECK_DB=$(ECO3_FLOW)/final.odb CHECK_SPEF=$(ECO3_FLOW)/final $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(ECO3_FLOW)/logs/check_clocks.log
+
+eco3-four-state: eco3-sources
+	mkdir -p build/dft
+	FOUR_STATE_WORK=build/dft/eco3_four_state scripts/four_state.sh $(ECO3_SRC)/rtl 2>&1 | tee build/dft/eco3_four_state.log
+
+eco3-scan-shift: eco3
+	mkdir -p build/dft
+	python3 scripts/scan_shift.py --odb $(ECO3_FLOW)/final.odb --work build/dft/eco3_scan_shift 2>&1 | tee build/dft/eco3_scan_shift.log
+
+eco3-spare-map: eco3
+	SPARE_DB=$(ECO3_FLOW)/final.odb SPARE_REPORT=$(ECO3_FLOW)/reports/spare_map $(OPENROAD) scripts/spare_map.tcl 2>&1 | tee $(ECO3_FLOW)/logs/spare_map.log
+
+# The bench must fail on each hand-made mutant of the 1.3 RTL.
+eco3-mutants: eco3-sources
+	scripts/eco3_mutants.sh $(ECO3_SRC) build/dft/eco3_mutants 2>&1 | tee build/dft/eco3_mutants.log
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) build/eco2
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/eco2 build/eco3

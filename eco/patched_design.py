@@ -23,13 +23,16 @@ bench = design["bench"]
 bench["files"] = [patched(path) for path in bench["files"]]
 bench["inc"] = [patched(path + "/").rstrip("/") for path in bench["inc"]]
 
-# The bench allows twelve runs, so a new test joins an existing run.
+# The bench allows twelve runs, so a new test joins an existing run, after
+# any test that an earlier release appended to it.
 for item in arguments.append:
     run, test = item.split(":")
-    entry = f"+test={run}"
-    if entry not in bench["plusargs"]:
-        raise SystemExit(f"patched_design: no run {entry} to append {test} to")
-    bench["plusargs"][bench["plusargs"].index(entry)] = f"{entry},{test}"
+    found = [index for index, entry in enumerate(bench["plusargs"]) if entry.split()[0].split(",")[0] == f"+test={run}"]
+    if len(found) != 1:
+        raise SystemExit(f"patched_design: no single run +test={run} to append {test} to")
+    words = bench["plusargs"][found[0]].split(" ", 1)
+    words[0] = f"{words[0]},{test}"
+    bench["plusargs"][found[0]] = " ".join(words)
 
 with open(arguments.output, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -54,6 +54,28 @@ dict for {cluster centres} $sums {
 if {![dict size $sums]} { error "no spare cells in $database" }
 puts "image_spares: [dict size $sums] spare clusters"
 
+# USED SPARES
+# A spare with an input off its own cluster's ties serves a fix. Used
+# spares get a highlight of their own, and their clusters a second label.
+set used [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster] || [string match *_TIELO_* [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[$pin getIoType] ne "INPUT" || [[$pin getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+        if {![string match ${cluster}_tie_* [$net getName]]} {
+            dict lappend used $cluster [$inst getName]
+            select -type Inst -name [$inst getName] -highlight 1
+            break
+        }
+    }
+}
+dict for {cluster names} $used {
+    lassign [lrange [dict get $sums $cluster] 0 1] x y
+    gui::add_label [expr {$x / $dbu}] [expr {$y / $dbu + 3.0}] "[llength $names] used" "bottom center" cyan 14
+}
+puts "image_spares: [llength [concat {*}[dict values $used]]] used spares in [dict size $used] clusters"
+
 # MACRO LABELS
 proc macro_box {block group} {
     set box {}

@@ -133,6 +133,56 @@ foreach side {south west} {
 }
 verdict "pin sides, layers and order" $problems
 
+# SPARE CELLS IN USE
+# A spare is in use once any of its inputs has left the ties of its own
+# cluster. Used spares take every test of an ordinary cell, so the chain test
+# passes over free spare flops only.
+proc spare_name {name} {
+    if {[regexp {^(spare_\d+_\d+)_(SDFH|NAND2|NOR2|AOI22|OAI22|INV|XOR2|BUF|TIELO)_\d+$} $name -> cluster type]} {
+        return [list $cluster $type]
+    }
+    return {}
+}
+
+set tie_cluster {}
+foreach inst [$block getInsts] {
+    lassign [spare_name [$inst getName]] cluster type
+    if {$type ne "TIELO" || [[$inst getMaster] getName] ne "TIELOx1_ASAP7_75t_L"} continue
+    set net [[$inst findITerm L] getNet]
+    if {$net ne "NULL"} { dict set tie_cluster $net $cluster }
+}
+
+set spares {}
+set spare_pins {}
+set used {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    lappend spares $inst
+    lassign [spare_name $name] cluster type
+    if {$cluster eq "" || $type eq "TIELO"} continue
+    set tied {}
+    set moved {}
+    set open {}
+    set output ""
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal]} {
+            set output $pin
+        } elseif {![$pin isInputSignal]} {
+            continue
+        } elseif {$net eq "NULL"} {
+            lappend open $pin
+        } elseif {[dict exists $tie_cluster $net] && [dict get $tie_cluster $net] eq $cluster} {
+            lappend tied $pin
+        } else {
+            lappend moved $pin
+        }
+    }
+    dict set spare_pins $inst [list $tied $moved $open $output]
+    if {[llength $moved]} { dict set used $inst 1 }
+}
+
 # SCAN CHAINS
 # Repair may have buffered any link, so each link is followed through
 # buffers and inverters.
@@ -204,7 +254,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts [format "     chain %d: %d flops on %s" $chain $length $clock]
 }
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $used $inst]} continue
     if {![dict exists $chained $inst]} { lappend problems "[$inst getName] is on no chain" }
     if {[root_net [[$inst findITerm SE] getNet]] ne $enable} { lappend problems "[$inst getName] SE is not on scan_en" }
 }
@@ -214,52 +265,62 @@ foreach inst [$block getInsts] {
 verdict "eight scan chains within their clock domains" $problems
 
 # SPARE CELLS
-# The chain test above passes over spare_* flops, so every input of a spare
-# cell must sit on a tie of its own cluster.
-proc spare_name {name} {
-    if {[regexp {^(spare_\d+_\d+)_(SDFH|NAND2|NOR2|AOI22|OAI22|INV|XOR2|BUF|TIELO)_\d+$} $name -> cluster type]} {
-        return [list $cluster $type]
-    }
-    return {}
+# A free spare has every input on a tie of its own cluster and its output
+# open. A used spare has left the ties with every input and drives a net.
+proc pin_names {pins} {
+    return [join [lmap pin $pins { [$pin getMTerm] getName }] ", "]
 }
 
 set problems {}
-set spares {}
 set ties {}
-foreach inst [$block getInsts] {
+set free 0
+foreach inst $spares {
     set name [$inst getName]
-    if {![string match spare_* $name]} continue
-    lappend spares $inst
-    lassign [spare_name $name] cluster
+    lassign [spare_name $name] cluster type
     if {$cluster eq ""} { lappend problems "$name is not named spare_<X>_<Y>_<CELL>_<N>"; continue }
-    foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal]} continue
-        set pin_name $name/[[$pin getMTerm] getName]
-        set net [$pin getNet]
-        if {$net eq "NULL"} { lappend problems "$pin_name is open"; continue }
-        set drivers {}
-        foreach term [$net getITerms] { if {[$term isOutputSignal]} { lappend drivers [$term getInst] } }
-        set tie [lindex $drivers 0]
-        if {[llength $drivers] != 1 || [llength [$net getBTerms]] || [[$tie getMaster] getName] ne "TIELOx1_ASAP7_75t_L" ||
-            [spare_name [$tie getName]] ne [list $cluster TIELO]} {
-            lappend problems "$pin_name is on [$net getName], not on a TIELO of $cluster"
-            continue
+    if {$type eq "TIELO"} {
+        set master [[$inst getMaster] getName]
+        if {$master ne "TIELOx1_ASAP7_75t_L"} { lappend problems "$name is $master, not TIELOx1_ASAP7_75t_L" }
+        continue
+    }
+    lassign [dict get $spare_pins $inst] tied moved open output
+    foreach pin $tied { dict set ties [$pin getNet] $cluster }
+    if {![llength $moved]} {
+        incr free
+        foreach pin $open { lappend problems "$name/[[$pin getMTerm] getName] is open" }
+    } else {
+        foreach pin $open { lappend problems "$name/[[$pin getMTerm] getName] floats in a used spare" }
+        if {[llength $tied]} {
+            foreach pin $moved {
+                lappend problems "$name/[[$pin getMTerm] getName] is on [[$pin getNet] getName], not on a TIELO of $cluster like its [pin_names $tied]"
+            }
         }
-        dict set ties $net $cluster
+    }
+    set net [expr {$output eq "" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL" && [llength $tied]} {
+        lappend problems "$name/[[$output getMTerm] getName] drives [$net getName] with [pin_names $tied] still tied low"
+    }
+    if {[llength $moved] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+        lappend problems "$name is in use but its output drives nothing"
     }
 }
-dict for {net cluster} $ties {
+
+dict for {net cluster} $tie_cluster {
+    set drivers 0
     set loads 0
     foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
+        if {[$term isOutputSignal]} { incr drivers; continue }
         incr loads
         if {[lindex [spare_name [[$term getInst] getName]] 0] ne $cluster} {
             lappend problems "[$net getName] also drives [[$term getInst] getName]/[[$term getMTerm] getName]"
         }
     }
+    foreach port [$net getBTerms] { lappend problems "[$net getName] also reaches port [$port getName]" }
+    if {$drivers != 1} { lappend problems "[$net getName] has $drivers drivers" }
     if {$loads > 12} { lappend problems "[$net getName] has $loads loads, more than 12" }
 }
-verdict "[llength $spares] spare cells tied low within their clusters by [dict size $ties] ties" $problems
+puts "     spares: $free free, [dict size $used] used"
+verdict "[llength $spares] spare cells tied low within their clusters by [dict size $ties] ties, or in use" $problems
 
 set problems {}
 foreach inst $spares {

@@ -269,17 +269,26 @@ def trace_chains(ports, instances, drivers, loads):
             chains.append(trace_chain(chain, ports, instances, drivers, enable_nets))
         except Failure as error:
             chains.append({"flops": None, "parity": None, "cells": [], "error": str(error)})
-    total = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and not name.startswith("spare_"))
-    return chains, total
+    return chains
 
 
 # SPARE CELLS
-# Spare flops are not counted against the chains, so every input of a spare
-# cell must sit on a tie of its own cluster.
-def check_spares(instances, aliases, cells, drivers, loads):
+# A spare is in use once any input has left the ties of its own cluster. Used
+# spare flops count against the chains like any other flop. A free spare keeps
+# every input on a tie of its cluster and its output open.
+def check_spares(ports, instances, aliases, cells, loads):
     problems = []
+    tie_cluster = {}
+    for name, (master, pins) in instances.items():
+        match = SPARE.match(name)
+        if match and match.group(2) == "TIELO" and master == "TIELOx1_ASAP7_75t_L" and len(pins.get("L", [])) == 1:
+            tie_cluster[pins["L"][0]] = match.group(1)
+    aliased = set(aliases.values())
+
     spares = 0
-    ties = {}
+    ties = set()
+    used = set()
+    free = set()
     for name, (master, pins) in instances.items():
         if not name.startswith("spare_"):
             continue
@@ -288,34 +297,53 @@ def check_spares(instances, aliases, cells, drivers, loads):
         if not match:
             problems.append(f"{name} is not named spare_<X>_<Y>_<CELL>_<N>")
             continue
-        cluster = match.group(1)
+        cluster, kind = match.groups()
         if master not in cells:
             problems.append(f"{name} is a {master}, which is in no Liberty file")
             continue
+        if kind == "TIELO":
+            if master != "TIELOx1_ASAP7_75t_L":
+                problems.append(f"{name} is a {master}, not TIELOx1_ASAP7_75t_L")
+            continue
+        tied, moved, floating, outputs = [], [], [], []
         for pin, (direction, _) in cells[master]["pins"].items():
-            if direction != "input":
-                continue
             nets = pins.get(pin, [])
-            if len(nets) != 1:
-                problems.append(f"{name}/{pin} is open")
+            if direction == "output":
+                outputs += [(pin, net) for net in nets]
+            elif direction != "input":
                 continue
-            tie, output = drivers.get(nets[0], ("", ""))
-            tie_match = SPARE.match(tie)
-            if instances.get(tie, ("",))[0] != "TIELOx1_ASAP7_75t_L" or output != "L" or \
-                    not tie_match or tie_match.groups() != (cluster, "TIELO"):
-                problems.append(f"{name}/{pin} is on {nets[0]}, not on a TIELO of {cluster}")
-                continue
-            ties[nets[0]] = cluster
-    for net, cluster in ties.items():
-        for load, pin in loads[net]:
+            elif len(nets) != 1:
+                floating.append(pin)
+            elif tie_cluster.get(nets[0]) == cluster:
+                tied.append(pin)
+                ties.add(nets[0])
+            else:
+                moved.append((pin, nets[0]))
+        if not moved:
+            free.add(name)
+            problems += [f"{name}/{pin} is open" for pin in floating]
+        else:
+            used.add(name)
+            problems += [f"{name}/{pin} floats in a used spare" for pin in floating]
+            if tied:
+                problems += [f"{name}/{pin} is on {net}, not on a TIELO of {cluster} like its {', '.join(tied)}"
+                             for pin, net in moved]
+            if not any(loads.get(net) or net in ports or net in aliased for _, net in outputs):
+                problems.append(f"{name} is in use but its output drives nothing")
+        if tied:
+            problems += [f"{name}/{pin} drives {net} with {', '.join(tied)} still tied low" for pin, net in outputs]
+
+    for net, cluster in tie_cluster.items():
+        for load, pin in loads.get(net, []):
             if not load.startswith(cluster + "_"):
                 problems.append(f"{net} also drives {load}/{pin}")
-        if len(loads[net]) > 12:
+        if len(loads.get(net, [])) > 12:
             problems.append(f"{net} has {len(loads[net])} loads, more than 12")
-    for left, right in aliases.items():
-        if right in ties:
-            problems.append(f"{right} also drives {left}")
-    return problems, spares, len(ties)
+        if net in ports:
+            problems.append(f"{net} also reaches port {net}")
+        if net in aliased:
+            problems.append(f"{net} also drives {', '.join(left for left, right in aliases.items() if right == net)}")
+    return problems, spares, len(ties), used, free
 
 
 def trace_chain(chain, ports, instances, drivers, enable_nets):
@@ -438,8 +466,9 @@ def main():
     write_models(cells, used, models)
 
     drivers, loads = connections(instances, aliases, cells)
-    chains, total = trace_chains(ports, instances, drivers, loads)
-    spare_problems, spares, ties = check_spares(instances, aliases, cells, drivers, loads)
+    chains = trace_chains(ports, instances, drivers, loads)
+    spare_problems, spares, ties, used_spares, free_spares = check_spares(ports, instances, aliases, cells, loads)
+    total = sum(1 for name, (master, _) in instances.items() if master.startswith("SDFH") and name not in free_spares)
     with open(os.path.join(work, "chains.txt"), "w") as handle:
         for index, chain in enumerate(chains):
             if chain["error"]:
@@ -499,7 +528,7 @@ def main():
         else:
             verdict = f"pattern returned {returned}"
         measured = matches[0][0] if len(matches) == 1 else None
-        lengths.append(measured)
+        lengths.append(traced)
         print(f"{index:>5} {clock:>10} {traced if traced is not None else '-':>7} "
               f"{measured if measured is not None else '-':>8} "
               f"{chain['parity'] if chain['parity'] is not None else '-':>6}  {verdict}")
@@ -507,6 +536,10 @@ def main():
             problems.append(f"chain {index} {verdict}")
     if None not in lengths and sum(lengths) != total:
         problems.append(f"chains hold {sum(lengths)} of {total} scan flops")
+    for name in sorted(used_spares):
+        if instances[name][0].startswith("SDFH"):
+            place = [index for index, chain in enumerate(chains) if chain["flops"] and name in chain["flops"]]
+            print(f"spare: {name} in use on " + (f"chain {place[0]}" if place else "no chain"))
     for problem in spare_problems[:10]:
         print(f"spare: {problem}")
     if len(spare_problems) > 10:
@@ -520,7 +553,8 @@ def main():
         print(f"scan-shift: FAIL, {'; '.join(problems)} ({seconds} s)")
         return 1
     print(f"scan-shift: PASS, {CHAINS} chains of {'/'.join(str(length) for length in lengths)} flops "
-          f"({total} in all) shifted {cycles} cycles with no X, {spares} spare cells on {ties} ties ({seconds} s)")
+          f"({total} in all) shifted {cycles} cycles with no X, {spares} spare cells on {ties} ties, "
+          f"{len(used_spares)} in use ({seconds} s)")
     return 0
 
 

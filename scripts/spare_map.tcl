@@ -211,27 +211,50 @@ verdict "spare cells placed at y 10 um or above" $problems
 
 # FREE SPARES
 # A spare is free while its inputs sit on its own cluster's ties and its
-# output is open. A floating spare input is an error, free or not.
+# output is open, and in use once any input has left those ties. A floating
+# spare input is an error, free or not.
 set problems {}
+set wiring {}
 set state {}
+set output_of {}
 foreach cluster $clusters {
     foreach type $spare_types {
         foreach inst [cells_of $cluster $type] {
-            set free 1
+            set name [$inst getName]
+            set inputs 0
+            set tied {}
+            set moved {}
+            set output NULL
             foreach pin [$inst getITerms] {
                 set net [$pin getNet]
-                if {[$pin isInputSignal]} {
-                    if {$net eq "NULL"} {
-                        lappend problems "[$inst getName]/[[$pin getMTerm] getName] floats"
-                        set free 0
-                    } elseif {![dict exists $tie_cluster [$net getName]] || [dict get $tie_cluster [$net getName]] ne $cluster} {
-                        set free 0
-                    }
-                } elseif {[$pin isOutputSignal] && $net ne "NULL"} {
-                    set free 0
+                set pin_name [[$pin getMTerm] getName]
+                if {[$pin isOutputSignal]} {
+                    set output $net
+                    continue
+                }
+                if {![$pin isInputSignal]} continue
+                incr inputs
+                if {$net eq "NULL"} {
+                    lappend problems "$name/$pin_name floats"
+                } elseif {[dict exists $tie_cluster [$net getName]] && [dict get $tie_cluster [$net getName]] eq $cluster} {
+                    lappend tied $pin_name
+                } else {
+                    lappend moved $pin_name [$net getName]
                 }
             }
-            dict set state $inst [expr {$free ? "free" : "used"}]
+            if {[llength $moved] && [llength $tied]} {
+                foreach {pin_name net_name} $moved {
+                    lappend wiring "$name/$pin_name is on $net_name, not on a TIELO of $cluster like its [join $tied {, }]"
+                }
+            }
+            if {$output ne "NULL" && [llength $tied]} {
+                lappend wiring "$name drives [$output getName] with [join $tied {, }] still tied low"
+            }
+            if {[llength $moved] && ($output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2)} {
+                lappend wiring "$name is in use but its output drives nothing"
+            }
+            dict set state $inst [expr {[llength $tied] == $inputs && $output eq "NULL" ? "free" : "used"}]
+            dict set output_of $inst $output
         }
     }
 }
@@ -271,6 +294,57 @@ foreach cluster $clusters {
     report [format "%-12s %s  %s" $cluster [join $counts " "] [expr {[llength $used] ? [join $used " "] : "-"}]]
 }
 verdict "no spare input floats" $problems
+
+# USED SPARES
+# Each used spare with the net on its output, and a used flop also with its
+# clock net and the flop whose SI its QN reaches through buffers.
+proc scan_next {net} {
+    set nets [list $net]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+        set following {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                if {[[$pin getMTerm] getName] eq "SI"} { return [$inst getName] }
+                if {[$pin isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend following $output }
+                }
+            }
+        }
+        set nets $following
+    }
+    return -
+}
+
+report ""
+report "USED SPARES"
+report [format "%-12s %-20s %-6s %-28s %-32s %s" cluster spare type output clock "scan next"]
+set used_total 0
+set used_clusters 0
+foreach cluster $clusters {
+    set count 0
+    foreach type $spare_types {
+        foreach inst [cells_of $cluster $type] {
+            if {[dict get $state $inst] eq "free"} continue
+            set output [dict get $output_of $inst]
+            set clock -
+            set next -
+            if {$type eq "SDFH"} {
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$clock_net ne "NULL"} { set clock [$clock_net getName] }
+                if {$output ne "NULL"} { set next [scan_next $output] }
+            }
+            report [format "%-12s %-20s %-6s %-28s %-32s %s" $cluster [$inst getName] $type \
+                [expr {$output eq "NULL" ? "-" : [$output getName]}] $clock $next]
+            incr count
+        }
+    }
+    if {$count} { incr used_clusters }
+    incr used_total $count
+}
+report "$used_total used spares in $used_clusters of [llength $clusters] clusters"
+verdict "spares either tied and open or off their ties and driving a net" $wiring
 
 # Every spare cell with its position, for lookups by type and place.
 puts $table [join {cluster centre_x centre_y type instance x y state} \t]

@@ -324,22 +324,25 @@ def-digests: $(BUILD_DIR)/final.odb
 
 # SIGN-OFF
 # Every own check and the whole sign-off run of each release, each run even
-# when another failed, so that one pass gives every result. A release's
-# checks and sign-off run in the background beside the next ECO stage, with
-# their own thread count, and each writes its failures to a file of its own.
-# The target fails if any check did.
+# when another failed, so that one pass gives every result. The ECO stages
+# run one after the other at THREADS, and each release's hand-off views,
+# checks and sign-off run in the background beside the next stage, at
+# CHECK_THREADS and SIGNOFF_JOBS. Each release writes its failures to a file
+# of its own, and the target fails if any check did.
 SIGNOFF_JOBS ?= 6
+CHECK_THREADS ?= 4
 SIGNOFF_DIR := build/signoff-make
-SIGNOFF_CHECKS := check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb" def-digests
-ECO1_CHECKS := eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
-ECO2_CHECKS := eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
-ECO3_CHECKS := eco3-report eco3-check-final eco3-check-spare-bad eco3-check-clocks eco3-four-state eco3-scan-shift eco3-spare-map
+SIGNOFF_CHECKS := handoff-1.0 check check-final check-clocks four-state "scan-shift SCAN_DB=$(BUILD_DIR)/final.odb" def-digests
+ECO1_CHECKS := handoff-1.1 eco1-report eco1-check-final eco1-check-clocks eco1-four-state eco1-scan-shift
+ECO2_CHECKS := handoff-1.2 eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
+ECO3_CHECKS := handoff-1.3 eco3-report eco3-check-final eco3-check-spare-bad eco3-check-clocks eco3-four-state eco3-scan-shift eco3-spare-map
 
-# One release: its own checks, then its sign-off run, whose log must end in
-# SIGNOFF PASS. Arguments: name, configuration, log folder, checks.
+# One release: its views and own checks, then its sign-off run, whose log
+# must end in SIGNOFF PASS. Arguments: name, configuration, log folder,
+# checks.
 release_signoff = failures=$(SIGNOFF_DIR)/$(1).failed; : > $$failures; \
 	for target in $(4); do \
-		$(MAKE) --no-print-directory $$target || echo $$target >> $$failures; \
+		$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $$target || echo $$target >> $$failures; \
 	done; \
 	mkdir -p $(3); \
 	signoff run $(2) -j $(SIGNOFF_JOBS) > $(3)/signoff.log 2>&1 || echo signoff-$(1) >> $$failures; \
@@ -347,23 +350,23 @@ release_signoff = failures=$(SIGNOFF_DIR)/$(1).failed; : > $$failures; \
 	tail -3 $(3)/signoff.log
 
 # The hand-made mutants need only the 1.3 sources, so they run beside the
-# 1.0 flow, single-threaded.
+# 1.0 flow.
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p $(SIGNOFF_DIR); \
 	( $(MAKE) --no-print-directory eco3-mutants || echo eco3-mutants > $(SIGNOFF_DIR)/mutants.failed ) > $(SIGNOFF_DIR)/mutants.log 2>&1 & \
 	mutants=$$!; \
-	$(MAKE) --no-print-directory final handoff-1.0 || echo final > $(SIGNOFF_DIR)/stages.failed; \
+	$(MAKE) --no-print-directory final || echo final >> $(SIGNOFF_DIR)/stages.failed; \
 	( $(call release_signoff,1.0,signoff/laholm_tess.toml,$(BUILD_DIR)/logs,$(SIGNOFF_CHECKS)) ) > $(SIGNOFF_DIR)/1.0.log 2>&1 & \
 	background=$$!; \
-	$(MAKE) --no-print-directory eco-synth handoff-1.1 || echo eco1 >> $(SIGNOFF_DIR)/stages.failed; \
+	$(MAKE) --no-print-directory eco-synth eco1 || echo eco1 >> $(SIGNOFF_DIR)/stages.failed; \
 	wait $$background; cat $(SIGNOFF_DIR)/1.0.log; \
 	( $(call release_signoff,1.1,signoff/laholm_tess_eco1.toml,$(ECO_FLOW)/logs,$(ECO1_CHECKS)) ) > $(SIGNOFF_DIR)/1.1.log 2>&1 & \
 	background=$$!; \
-	$(MAKE) --no-print-directory handoff-1.2 || echo eco2 >> $(SIGNOFF_DIR)/stages.failed; \
+	$(MAKE) --no-print-directory eco2 || echo eco2 >> $(SIGNOFF_DIR)/stages.failed; \
 	wait $$background; cat $(SIGNOFF_DIR)/1.1.log; \
 	( $(call release_signoff,1.2,signoff/laholm_tess_eco2.toml,$(ECO2_FLOW)/logs,$(ECO2_CHECKS)) ) > $(SIGNOFF_DIR)/1.2.log 2>&1 & \
 	background=$$!; \
-	$(MAKE) --no-print-directory eco3-synth handoff-1.3 || echo eco3 >> $(SIGNOFF_DIR)/stages.failed; \
+	$(MAKE) --no-print-directory eco3-synth eco3 || echo eco3 >> $(SIGNOFF_DIR)/stages.failed; \
 	wait $$background; cat $(SIGNOFF_DIR)/1.2.log; \
 	$(call release_signoff,1.3,signoff/laholm_tess_eco3.toml,$(ECO3_FLOW)/logs,$(ECO3_CHECKS)); \
 	wait $$mutants; tail -8 $(SIGNOFF_DIR)/mutants.log; \

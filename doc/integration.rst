@@ -124,28 +124,76 @@ The picture runs/release-1-2.png (drawn by ``make handoff`` as
 ``build/eco2/flow/spares.png``, flow/image_spares.tcl) marks each
 cluster on the 1.2 database with its name.
 
-A metal-only fix takes a spare as follows:
+A metal-only fix takes a spare as follows. Release 1.3 made the first such
+fix, and the steps below are as it found them (the first version of this
+list, written with 1.2, named the nearest leaf and left out the last four
+points).
 
 * Look the spare up in the spare map, in the cluster nearest the logic it
   joins, and check that it is free.
+* Clear dont_touch on the spare and on every net that changes, the tie
+  included, before any edit (a dont_touch object refuses it, ODB-0370), and
+  set it again on the ties afterwards.
 * Disconnect its inputs from the tie net, and connect them and its output
-  to the nets of the fix. A tie keeps its other loads.
-* A spare flop is clocked from the nearest clock-tree leaf of its domain,
-  and its SE and SI are stitched into that leaf's scan chain, ahead of a
-  flop of the leaf, so full scan holds. Its D, CLK, SE and SI all change in
-  the same metal layers.
-* Route the changed nets on M2 to M7 only, and sign the fix off against the
-  1.2 database with a frozen base: the placement, cells and fill of 1.2 must
-  not change.
+  to the nets of the fix. A tie keeps its other loads. No input of an
+  existing cell is freed: a term is ORed in at a flop's D pin instead.
+* A spare flop that must see every cycle goes on an ungated leaf of its
+  domain, never behind a clock gate or on a macro tap, and is stitched into
+  that leaf's chain ahead of a flop of the leaf, with that flop's SE, so
+  full scan holds. The nearest leaf is not enough: the new load moves the
+  arrival at every flop of the leaf, so the place is chosen by hold at
+  every flop of the leaf and on both scan hops, with the wires estimated.
+* Try places in a session of their own. The global router's incremental
+  mode reroutes every net that was touched in its session, even one put
+  back as it was.
+* Every net whose pins changed loses its wire and is routed again whole,
+  on M2 to M7 only, and the fix is signed off against the 1.2 database
+  with a frozen base: the placement, cells and fill of 1.2 must not change.
+
+Changes in release 1.3
+======================
+
+Release 1.3 is ECO 3 on the release 1.2 database, a fix in metal and via
+layers only: no cell was added, removed, moved or resized, and the fill,
+ports, pins, pin order, outline and the M8/M9 mesh are those of 1.2. The
+figures come from the ECO 3 run on the main build
+(runs/2026-12-24-eco3-metal-fix.rst) and its ``signoff run`` of
+``laholm_tess_eco3`` (SIGNOFF PASS).
+
+* STATUS[2] CONFIG_ERROR is new. It is set by a write of MODE or CLAMP
+  while STATUS.IDLE is 0, cleared by a write of STATUS with bit 2 high and
+  by a core reset, and kept by a fabric reset (interface specification,
+  section Configuration error). STATUS[15:8] REVISION reads 1, and reads 0
+  in releases 1.0 to 1.2. ID is 0x7E550106 in every release, so software
+  tells 1.3 apart by REVISION alone, and cannot tell 1.0, 1.1 and 1.2
+  apart by any register.
+* The fix takes 29 spares: 11 of ``spare_0_1``, 8 of ``spare_0_2`` and 10
+  of ``spare_0_3`` (11 NAND2, 10 NOR2, 4 INV, 2 AOI22, 1 XOR2 and the flag
+  flop ``spare_0_3_SDFH_0``). The design plan, section ECO 3, release 1.3,
+  lists each gate. 1,105 spares stay free: 125 SDFHx1, 241 NAND2x1, 242
+  NOR2x1, 124 AOI22x1, 126 OAI22x1, 122 INVx2, 62 XOR2x1 and 63 BUFx4
+  (``make eco3-spare-map``).
+* The flag flop is on ``clknet_leaf_54_core_clk_regs``, in scan chain 2
+  ahead of ``u_registers.u_conflict_counter.upper[1]``. Chain 2 grows to
+  1,377 flops, and the chains hold 9,720 flops, so a full load still takes
+  1,377 shift cycles.
+* 63 nets were routed again (29 new, 34 of 1.2 whose pins changed) and no
+  other wire moved. The arrival at the flops of the flag's leaf moved by
+  +0.3 to +0.8 ps.
+* Setup and hold are those of 1.2 in every mode and corner: setup +11.2 ps
+  at SS, hold +13.3 ps at FF, +21.3 ps at TT and +33.7 ps at SS. The port
+  registers lie within 26.0 ps of their clock's mean. Power in the
+  workload is 101.90 mW, and the static drop 1.05% on VDD.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the newest release, 1.2, into
-``build/eco2/flow/handoff/``, and ``make handoff-1.1`` and ``make
-handoff-1.0`` write those of the earlier releases into
-``build/eco/flow/handoff/`` and ``build/flow/handoff/``. Each comes from its
-release's final database and extracted parasitics, by the same scripts.
+``make handoff`` writes the views of the newest release, 1.3, into
+``build/eco3/flow/handoff/``, and ``make handoff-1.2``, ``make
+handoff-1.1`` and ``make handoff-1.0`` write those of the earlier releases
+into ``build/eco2/flow/handoff/``, ``build/eco/flow/handoff/`` and
+``build/flow/handoff/``. Each comes from its release's final database and
+extracted parasitics, by the same scripts.
 
 .. list-table::
    :header-rows: 1

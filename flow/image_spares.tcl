@@ -56,7 +56,8 @@ puts "image_spares: [dict size $sums] spare clusters"
 
 # USED SPARES
 # A spare with an input off its own cluster's ties serves a fix. Used
-# spares get a highlight of their own, and their clusters a second label.
+# spares get a highlight of their own, their clusters a cyan square, and
+# one label beside the west edge counts them.
 set used [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster] || [string match *_TIELO_* [$inst getName]]} continue
@@ -70,11 +71,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set count 0
 dict for {cluster names} $used {
-    lassign [lrange [dict get $sums $cluster] 0 1] x y
-    gui::add_label [expr {$x / $dbu}] [expr {$y / $dbu + 3.0}] "[llength $names] used" "bottom center" cyan 14
+    set x 0.0
+    set y 0.0
+    foreach {cell_x cell_y} [dict get $sums $cluster] {
+        set x [expr {$x + $cell_x}]
+        set y [expr {$y + $cell_y}]
+    }
+    set cells [expr {[llength [dict get $sums $cluster]] / 2}]
+    foreach square {37 39 41} { gui::add_label [expr {$x / $cells / $dbu}] [expr {$y / $cells / $dbu}] "\u25a1" "center" cyan $square }
+    incr count [llength $names]
 }
-puts "image_spares: [llength [concat {*}[dict values $used]]] used spares in [dict size $used] clusters"
+if {$count} {
+    gui::add_label 22.0 37.0 "$count spares in use ([join [lsort [dict keys $used]] {, }])" "left center" cyan 16
+}
+puts "image_spares: $count used spares in [dict size $used] clusters"
 
 # MACRO LABELS
 proc macro_box {block group} {

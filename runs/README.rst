@@ -685,6 +685,26 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - cells 11,107.7
      - 2026-12-24-thirteenth-run-release-1-2.rst
+   * - ECO 3 on the 1.2 database, main build, three attempts that stopped (two script faults, then 22 nets rerouted that the placement search had touched)
+     - before b6aa952
+     - route stage (stopped before routing)
+     - +11.2 (start)
+     - 0
+     - +13.3 (start)
+     -
+     -
+     -
+     - 2026-12-24-eco3-metal-fix.rst
+   * - ECO 3 stage in make (choice and edit sessions), main build; 29 spares joined, 63 nets routed, no other wire moved
+     - b6aa952
+     - sign-off (laholm_tess_eco3: SIGNOFF PASS, 29 passed, --record); every own script passed
+     - +11.2
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - cells 11,107.7
+     - 2026-12-24-eco3-metal-fix.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two
@@ -694,7 +714,9 @@ it. The ``laholm_tess_eco1`` rows are written by ``signoff run
 signoff/laholm_tess_eco1.toml --record`` on the ECO run's database
 (7c13784). The ``laholm_tess_eco2`` rows are written by ``signoff run
 signoff/laholm_tess_eco2.toml --record`` on the ECO 2 database of the main
-build (6f212b9, committed as c296245).
+build (6f212b9, committed as c296245). The ``laholm_tess_eco3`` rows are
+written by ``signoff run signoff/laholm_tess_eco3.toml --record`` on the
+ECO 3 database of the main build (b6aa952).
 
 The pictures are flow/image.tcl (``make image`` and ``make image-final``)
 of the tenth run's placed and final databases (9217de1), scaled to 1,000
@@ -702,7 +724,9 @@ pixels and 256 colours with ImageMagick's ``convert``. runs/release.png
 is flow/image_release.tcl (``make eco1-handoff``) of the ECO run's final
 database, scaled the same way. runs/release-1-2.png is flow/image_spares.tcl (``make
 handoff``) of the ECO 2 final database of the main build (6f212b9), scaled
-the same way.
+the same way, and runs/release-1-3.png the same script (``make
+handoff-1.3``), which also marks the spares in use, on the ECO 3 final
+database of the main build (b6aa952 with the marking of the next commit).
 
 Surviving mutants
 =================
@@ -770,3 +794,45 @@ the flag logic. Its three survivors lie in 1.0 logic:
 
 With the new bench, the seed 2 draw catches 29 of 30 and 19 of 20, and the
 default draw keeps 29 of 30 and 19 of 20 with survivors 5 and 103.
+
+ECO 3 (1.3 RTL): sign-off's draw on the patched RTL (``laholm_tess_eco3``
+on the main build, b6aa952) caught 29 of 30 and 19 of 20, with survivors 5
+and 103 as above. The hand-made mutants of the fix (tests/cases/eco3_mutants,
+``make eco3-mutants``, which runs the ``registers`` run with
+``config_error`` on each) are all killed but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - clear_without_bit2
+     - any STATUS write clears CONFIG_ERROR
+     - caught: a STATUS write of 0xFFFFFFFB (bit 2 low) clears the flag
+   * - revision_wrong
+     - REVISION reads 0
+     - caught: STATUS reads 0x1 after reset, 0x101 expected
+   * - set_on_counter_clear
+     - the set decode ignores address bit 3
+     - caught: the clear of VERTEX_COUNT at 0x024 while busy sets the flag
+   * - set_on_watermark_write
+     - the set decode ignores address bit 0
+     - caught: a WATERMARK write while busy sets the flag
+   * - set_on_dropped_write
+     - the set takes the bridge's access strobe without the bridge clear
+     - survives, argued equivalent at the specified clocks and not proved.
+       The bridge drops a write only when the fabric reset's notice rises
+       in the core's access cycle. The AHB side drops its request and
+       raises that notice at the same ``fabric_clk`` edge, at least one
+       fabric cycle (2.0 ns) after it raised the request, and both pass
+       two-stage synchronizers of equal depth. A 2.0 ns gap holds at least
+       two ``core_clk`` edges at 889 ps, so the notice reaches the core at
+       least one cycle after the access cycle, and the write has already
+       taken effect. In the bench no cycle with the access state, a write
+       and the bridge clear together occurred in any of the twelve runs
+       (a print in a scratch copy of the bridge), and 18 MODE and CLAMP
+       writes cut by fabric resets at every offset all landed. Only a
+       synchronizer that resolves a cycle late in silicon can drop such a
+       write, and the 1.3 netlist qualifies the set as the RTL does
+       (sign-off's equivalence). The miss stands in signoff/pending.

@@ -44,3 +44,18 @@ laholm_tess_eco2,setup_slack_ns,0.011196
 laholm_tess_eco2,synth_cells,64444
 laholm_tess_eco2,timed_endpoints,44354
 laholm_tess_eco2,wire_length_um,865373
+laholm_tess_eco3,bench_read_latency_cycles,5
+laholm_tess_eco3,bench_vertices_per_lane_cycle,1
+laholm_tess_eco3,cell_area_um2,11107.7
+laholm_tess_eco3,core_area_um2,30058.3
+laholm_tess_eco3,die_area_um2,30857.4
+laholm_tess_eco3,excepted_endpoints,264
+laholm_tess_eco3,exceptions,15
+laholm_tess_eco3,hold_slack_ns,0.013258
+laholm_tess_eco3,max_delays_ns,0.889
+laholm_tess_eco3,period_ns,0.889
+laholm_tess_eco3,power_mw,101.901
+laholm_tess_eco3,setup_slack_ns,0.011196
+laholm_tess_eco3,synth_cells,63700
+laholm_tess_eco3,timed_endpoints,44358
+laholm_tess_eco3,wire_length_um,865720

@@ -11,20 +11,42 @@ the mode, clamps, watermark and counters. The block is hardened flat in
 ASAP7 at 1.125 GHz at the SS corner, with 22 register-file macros, and the
 chip carries 12 copies.
 
-![Release 1.2 layout with the spare clusters](runs/release-1-2.png)
+![Release 1.3 layout with the spare clusters and the spares in use](runs/release-1-3.png)
 
-The picture shows the release 1.2 database without its signal wiring, with
-each of the 63 spare clusters boxed in magenta and named by its grid index:
-the 16 vertex banks in mirrored pairs across the middle of the die, the
-index ring and the stacked patch queue in the north-west, the crossbar
-columns below the bank row, and the M9 (vertical) and M8 (horizontal,
-translucent) supply straps. It is flow/image_spares.tcl on the 1.2 final
-database of the main build at 6f212b9, scaled to 1,000 pixels.
-`runs/release.png` is the same view of release 1.1 without the clusters,
+The picture shows the release 1.3 database without its signal wiring, with
+each of the 63 spare clusters boxed in magenta and named by its grid index,
+and the three clusters whose spares the 1.3 fix uses (29 spares in
+`spare_0_1`, `spare_0_2` and `spare_0_3`, beside the register bank at the
+west edge) boxed in cyan: the 16 vertex banks in mirrored pairs across the
+middle of the die, the index ring and the stacked patch queue in the
+north-west, the crossbar columns below the bank row, and the M9 (vertical)
+and M8 (horizontal, translucent) supply straps. It is flow/image_spares.tcl
+on the 1.3 final database of the main build (ECO 3 run,
+runs/2026-12-24-eco3-metal-fix.rst), scaled to 1,000 pixels.
+`runs/release-1-2.png` is the same view of release 1.2 before the fix,
+`runs/release.png` that of release 1.1 without the clusters,
 `runs/final.png` the full routed view of the 1.0 database (tenth run,
 9217de1) and `runs/place.png` its placed view.
 
 ## Status
+
+**ECO 3 (release 1.3, STATUS[2] CONFIG_ERROR and STATUS[15:8] REVISION in
+metal only) passes sign-off on the main build, but release 1.3 is not yet
+made: no full `make signoff` from a clean checkout has rebuilt 1.0 to 1.3
+in one run.** On the main build (1.0, 1.1 and 1.2 databases identical to
+the recorded releases by their DEF digests), `make eco3` joined 29 spares
+of three clusters beside the register bank, with no cell added, removed,
+moved or resized and the fill unchanged. It chose the flag flop's place by
+timing 18 places before routing, routed the 63 changed nets with 0
+violations and moved no other wire, and `signoff run` of
+`laholm_tess_eco3` gave SIGNOFF PASS (29 passed): setup +11.2 ps at SS and
+hold +13.3 ps at FF as in 1.2, frozen base layers and clock tree with only
+the flag flop excepted, equivalence against the synthesized 1.3 RTL. Every
+own script passed on its database: floorplan and scan check with the used
+spares held to ordinary tests, the failing copy with the flag's SE tied,
+clock check (26.0 ps), scan shift (9,720 flops), spare map (1,105 of 1,134
+free), four-state on the 1.3 RTL, and the leaf-arrival report (+0.3 to
++0.8 ps) (runs/2026-12-24-eco3-metal-fix.rst).
 
 **Release 1.2 (ECO 2, spare cells) is signed off: SIGNOFF PASS for
 `laholm_tess_eco2`.** `make signoff THREADS=8` from a fresh clone with an empty build folder,
@@ -74,32 +96,34 @@ run; the tenth run of 9217de1 left identical databases) and 1.1 from the
 twelfth run (make signoff from a clean checkout of 7c13784), whose ECO
 database is identical to the ECO run's on the copied 1.0 database.
 
-| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 | 1.2: thirteenth run, c296245 |
-|---|---|---|---|---|
-| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | 1.0000 (RTL and bench of 1.1) |
-| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | 5 cycles, the same runs on the 1.2 final netlist |
-| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | bench 16 of 16, gatesim 24 of 24 (1.1 RTL and bench, 1.2 final netlist) |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | 29 of 30 and 19 of 20, the same survivors |
-| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | 99.5%, 99.2% |
-| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added (1,134 spares, 252 ties), 80,253 placed; 57,063 logic cells in sign-off's count, as in 1.1 |
-| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF |
-| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS |
-| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) | 1.1 cells: 0, 0, 0; 1,386 cells added, 822 nets rerouted (sign-off's frozen check), 578 1.1 nets rewired (the stage's count) |
-| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps | 26.0 ps |
-| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps | 42.4 ps, 27.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) | 0 pins over (297 ps, 17.1 fF) |
-| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells | 0.4% of 80,253 cells |
-| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) |
-| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations | pass; 0 router violations |
-| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL | pass, equivalence against the synthesized patched RTL |
-| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X | as 1.1 (9,719 flops, 2,882 cycles with no X); 1,386 spare cells on 252 ties, in no chain |
-| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL | pass on the patched RTL |
-| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW | 101.9 mW |
-| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run | pass (17 of 17), against the rows written by `--record` on the main build's identical ECO 2 database |
-| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (frozen check) |
+| target | specification | 1.0: eleventh run, dc46dc1 | 1.1: twelfth run, 7c13784 | 1.2: thirteenth run, c296245 | 1.3: ECO 3 run, main build, b6aa952 |
+|---|---|---|---|---|---|
+| throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | 1.0000 (RTL and bench of 1.1) | 1.0000 (1.3 RTL and bench) |
+| read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | 5 cycles, the same runs on the 1.2 final netlist | 5 cycles, the same runs on the 1.3 netlists |
+| bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | bench 16 of 16, gatesim 24 of 24 (1.1 RTL and bench, 1.2 final netlist) | bench 16 of 16, gatesim 24 of 24, with `config_error` in the `registers` run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | 29 of 30 and 19 of 20, the same survivors | 29 of 30 and 19 of 20 on the 1.3 RTL, the same survivors; hand-made mutants of the fix: 4 of 5 killed, `set_on_dropped_write` survives (argued equivalent, in signoff/pending) |
+| line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.7%, 99.4% |
+| cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added (1,134 spares, 252 ties), 80,253 placed; 57,063 logic cells in sign-off's count, as in 1.1 | 0 added, 80,253 placed; 63,700 synthesized from the 1.3 RTL (equivalence only), 56,376 logic cells; 29 spares in use |
+| setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF |
+| hold, every mode and corner | no negative slack (1.1: at least +6 ps) | +2.0 ps at FF (a scan hop inside the read request registers), +28.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS | +13.3 ps at FF in `func` and `shift`, +21.3 ps at TT, +33.7 ps at SS |
+| ECO: 1.0 cells moved, removed, resized | none moved or removed | | 0, 0, 0; 25 cells added, 84 nets rerouted (sign-off's frozen check) | 1.1 cells: 0, 0, 0; 1,386 cells added, 822 nets rerouted (sign-off's frozen check), 578 1.1 nets rewired (the stage's count) | 1.2 cells: 0, 0, 0, and 0 added; 63 nets rerouted (sign-off), no other 1.2 wire moved (the stage's count) |
+| port registers within 30 ps of the mean arrival | all (sign-off's limit 44.45 ps) | 25.9 ps at SS (sign-off and own clock check) | 25.9 ps | 26.0 ps | 26.0 ps |
+| macro clock lead | about 50 ps at SS (own check 35 to 65 ps, positive at FF) | 42.5 ps at SS, 27.4 ps at FF | 42.5 ps, 27.4 ps | 42.4 ps, 27.4 ps | 42.4 ps, 27.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 298 ps of 320, worst load 17.1 fF of 23.04) | 0 pins over (298 ps, 17.1 fF) | 0 pins over (297 ps, 17.1 fF) | 0 pins over (297 ps, 17.1 fF) |
+| SLVT share | at most 25% | 0.4% of 78,842 cells | 0.4% of 78,867 cells | 0.4% of 80,253 cells | 0.4% of 80,253 cells |
+| static IR drop | at most 2% per rail | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) | VDD 1.05% (7.36 mV), VSS 0.96% (6.71 mV) |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass; 0 router violations | pass; 0 router violations | pass; 0 router violations | pass; 0 router violations |
+| crossings, structure, equivalence, netlist against RTL | pass | pass | pass, equivalence against the synthesized patched RTL | pass, equivalence against the synthesized patched RTL | pass, equivalence against the synthesized 1.3 RTL |
+| scan shift through every chain | every chain shifts | 7 chains of 1,375 or 1,376 flops on `core_clk`, 1 of 88 on `fabric_clk`, 2,880 cycles with no X | chain 1 now 1,377 flops (9,719 in all), 2,882 cycles with no X | as 1.1 (9,719 flops, 2,882 cycles with no X); 1,386 spare cells on 252 ties, in no chain | chain 2 now 1,377 flops with the flag (9,720 in all), 2,882 cycles with no X; 29 spares in use |
+| four-state run, no unknown control output after reset | none unknown | pass | pass on the patched RTL | pass on the patched RTL | pass on the 1.3 RTL |
+| power at TT, sustained workload | (estimate) | 101.9 mW, 55.4 mW of it in the register files | 101.9 mW | 101.9 mW | 101.9 mW |
+| run record | sign-off's record, within 2% | pass (17 of 17) | pass (17 of 17), against the rows written by the ECO run | pass (17 of 17), against the rows written by `--record` on the main build's identical ECO 2 database | rows written by `--record` on this run |
+| outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
 
-The integration notes give the 1.0 figures of the tenth run and what 1.1
-and 1.2 change.
+The 1.3 column is the ECO 3 run on the main build at b6aa952 and its
+`signoff run` of `laholm_tess_eco3`, not yet a full run from a clean
+checkout. The integration notes give the 1.0 figures of the tenth run and
+what 1.1, 1.2 and 1.3 change.
 
 Closed:
 
@@ -138,25 +162,44 @@ Closed:
   --release` on its ECO 2 database. `make handoff` writes the 1.2 views.
 * The bench patch of c83ea50 ran in full `make signoff` runs of 1.1 and
   1.2 (the thirteenth run).
+* ECO 3 on the 1.2 database, on the main build: its locked limits copied
+  and `signoff lock` passing, the review rows M1 to M5, the gate list in
+  the design plan, 29 spares joined in metal only (0 cells added, removed,
+  moved or resized), `laholm_tess_eco3` SIGNOFF PASS (29 passed) with its
+  rows in runs/signoff.csv, and every own script on its database.
+* The ECO 2 report line is now `largest_spare_to_own_centre_um`; the 1.2
+  final DEF keeps its recorded digest, which `make release-digests` now
+  checks with those of 1.0 and 1.1.
 
 Open:
 
-* No full run has yet started at the 1.2 commit itself: the thirteenth
-  run started at 6f212b9 and moved to c296245 during its ECO 1 sign-off
-  (two files that the earlier steps do not read). The next full run from
-  a clean checkout settles it.
+* Release 1.3: one uninterrupted `make signoff` from a clean checkout,
+  started at the commit that it names, that rebuilds and signs off 1.0,
+  1.1, 1.2 and 1.3, then `signoff run --release` on its ECO 3 database.
+  No such run has been made, and the restructured `make signoff` (each
+  release's sign-off beside the next ECO stage) has not yet run end to
+  end. The same run settles the 1.2 item that no full run has started at
+  the 1.2 commit itself (the thirteenth run moved from 6f212b9 to c296245
+  during its ECO 1 sign-off).
+* The hand-made mutant `set_on_dropped_write` survives the bench, so
+  `make eco3-mutants` fails and stands in signoff/pending. A fabric reset
+  drops a write only when its notice reaches the core in the access
+  cycle, and at the specified clocks the notice always arrives at least
+  one core cycle later, so no bench reaches the case in simulation; the
+  argument is in runs/README.rst and is not a proof. The other four are
+  killed.
+* The flag flop's place was chosen among the nine timed places of
+  `spare_0_3_SDFH_0`; the nine of `spare_0_3_SDFH_1` came out untimed in
+  the same session after the first flop's places were taken back, and
+  the stage left them out.
 * S1 as planned: no 1.1 wire was to change during the ECO 2 route. Three
   different ways of holding every 1.1 wire as fixed shapes left 52 router
   violations at best (shorts between tie nets and 1.1 wires in the
   bank-row channels and the crossbar band), so 578 1.1 nets were rewired.
   The timing goals hold, and V7 to M9 are unchanged.
-* Setup at SS is +11.3 ps in 1.0 and 1.1 and +11.2 ps in 1.2, the ECO
-  goal of +10 ps met with 1.2 ps to spare, so a metal-only fix on a path
-  near the write crossbar has little room.
-* The line `largest_cell_to_centre_um` of the ECO 2 stage's report
-  (reports/eco2.txt, 20.87 um) is the largest distance from a spare to
-  the centre of its own cluster, not the standard-cell figure of the spare
-  map (17.06 um); its label is to be corrected after the release.
+* Setup at SS is +11.3 ps in 1.0 and 1.1 and +11.2 ps in 1.2 and 1.3,
+  the ECO goal of +10 ps met with 1.2 ps to spare, so a metal-only fix on
+  a path near the write crossbar has little room.
 * A second mutant draw (`--seed 2`), run as a probe on the patched RTL,
   left three survivors in 1.0 logic. The bench patch after 7c13784 catches
   one (a late ERROR after a fabric reset); two are argued equivalent in
@@ -186,7 +229,9 @@ Each release is named by its commit.
   Its final DEF has sha256 2a2db662...
   (runs/2026-12-24-thirteenth-run-release-1-2.rst). Later commits change
   documents only.
-* Estimates in all three: the register files have one typical timing view at
+* 1.3: not yet made (see Open). ECO 3 passes sign-off on the main build
+  at b6aa952.
+* Estimates in every release: the register files have one typical timing view at
   every corner (218 ps access, 50 ps setup and hold), and their power (2.5
   and 1.0 mW) is the specification's figure, not a characterized one.
   Every path through a register file, the power figure and the static
@@ -205,12 +250,13 @@ bash .ci/run          # the test command: sign-off on RTL and bench with coverag
                       # the four-state run, the flow to placement and global route,
                       # the floorplan check and the early sign-off
 make signoff          # everything from a clean checkout: flow to GDS, hand-off views,
-                      # every own check and the whole sign-off run of 1.0, then ECO 1 and
-                      # ECO 2, each with its checks and sign-off run
+                      # every own check and the whole sign-off run of 1.0, then ECO 1,
+                      # ECO 2 and ECO 3, each with its checks and sign-off run; a
+                      # release's checks and sign-off run beside the next ECO stage
 make                  # synthesis, floorplan, macros, pins, taps, grid, placement
 make cts route eco final   # clock tree, global and detailed route, three ECO rounds, final database and GDS
-make handoff          # the newest release's views (1.2): GDS, LEF abstract, timing models,
-                      # netlist, SPEF, SDC; make handoff-1.1 and handoff-1.0 give the earlier ones
+make handoff          # the newest release's views (1.3): GDS, LEF abstract, timing models,
+                      # netlist, SPEF, SDC; make handoff-1.2, -1.1 and -1.0 give the earlier ones
 make check            # floorplan, pin, macro and scan-chain check on the placed database
 make check-final      # the same check on the final database
 make check-clocks     # SLVT share, insertion delay, skew, macro clock lead and port registers
@@ -222,7 +268,12 @@ make handoff-1.1      # the 1.1 views and the 1.1 picture from the ECO 1 databas
 make eco-synth        # synthesis of the patched RTL, for the ECO's equivalence check
 make eco2             # ECO 2 (spare cells) on the 1.1 final database, in build/eco2/flow
 make eco2-spare-map   # the spare map of the 1.2 database: clusters, ties, free spares
-make release-digests  # the 1.0 and 1.1 DEFs against the recorded sha256
+make release-digests  # the 1.0, 1.1 and 1.2 DEFs against the recorded sha256
+make eco3             # ECO 3 (metal-only fix on the spares) on the 1.2 final database, in build/eco3/flow
+make eco3-synth       # synthesis of the 1.3 RTL, for ECO 3's equivalence check
+make eco3-report      # the flag's leaf arrivals before and after, and the fix's endpoints
+make eco3-mutants     # the bench against each hand-made mutant of the 1.3 RTL
+make eco3-spare-map   # the spare map of the 1.3 database: used spares by function, free ones by type
 ```
 
 ECO 1 leaves the 1.0 RTL, bench and flow as they are. `make eco-sources`
@@ -230,7 +281,10 @@ applies eco/rtl.patch and eco/tb.patch to copies under build/eco/src, and
 signoff/laholm_tess_eco1.toml signs off the ECO's database against them.
 ECO 2 leaves the 1.1 sources and flow as they are, and
 signoff/laholm_tess_eco2.toml signs off its database against the 1.1
-design, bench and synthesized netlist.
+design, bench and synthesized netlist. ECO 3 applies eco/rtl_eco3.patch
+and eco/tb_eco3.patch after the 1.1 patches to copies under
+build/eco3/src, and signoff/laholm_tess_eco3.toml signs off its database
+against them with the 1.2 database as the frozen start.
 
 `build/` holds every generated file and is never committed. A stage reruns
 when the content of one of its inputs changes.
@@ -245,8 +299,8 @@ when the content of one of its inputs changes.
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | the ROM generator, the floorplan, clock, scan-shift and four-state checks |
-| `eco/` | ECO 1: the RTL and bench patches and the patched design description |
-| `signoff/` | the sign-off configurations of 1.0, ECO 1 and ECO 2, the locked limits and the pending list |
+| `scripts/` | the ROM generator, the floorplan, clock, scan-shift, four-state and spare-map checks, the failing copies and the hand-made mutant run |
+| `eco/` | the RTL and bench patches of ECO 1 and ECO 3 and the patched design description |
+| `signoff/` | the sign-off configurations of 1.0 and ECO 1 to 3, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |

@@ -327,7 +327,7 @@ def-digests: $(BUILD_DIR)/final.odb
 # when another failed, so that one pass gives every result. The ECO stages
 # run one after the other at THREADS, and each release's hand-off views,
 # checks and sign-off run in the background beside the next stage, at
-# CHECK_THREADS and SIGNOFF_JOBS. Each release writes its failures to a file
+# CHECK_THREADS and SIGNOFF_JOBS, once the release before has finished. Each release writes its failures to a file
 # of its own, and the target fails if any check did.
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
@@ -337,15 +337,17 @@ ECO1_CHECKS := handoff-1.1 eco1-report eco1-check-final eco1-check-clocks eco1-f
 ECO2_CHECKS := handoff-1.2 eco2-check-final eco2-check-spare-bad eco2-check-clocks eco2-four-state eco2-scan-shift eco2-spare-map release-digests
 ECO3_CHECKS := handoff-1.3 eco3-report eco3-check-final eco3-check-spare-bad eco3-check-clocks eco3-four-state eco3-scan-shift eco3-spare-map
 
-# One release: its views and own checks, then its sign-off run, whose log
-# must end in SIGNOFF PASS. Arguments: name, configuration, log folder,
+# One release: its sign-off run, whose log must end in SIGNOFF PASS, beside
+# its views and own checks. Arguments: name, configuration, log folder,
 # checks.
 release_signoff = failures=$(SIGNOFF_DIR)/$(1).failed; : > $$failures; \
+	mkdir -p $(3); \
+	( signoff run $(2) -j $(SIGNOFF_JOBS) > $(3)/signoff.log 2>&1 || echo signoff-$(1) > $(SIGNOFF_DIR)/$(1)-run.failed ) & \
+	run=$$!; \
 	for target in $(4); do \
 		$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) $$target || echo $$target >> $$failures; \
 	done; \
-	mkdir -p $(3); \
-	signoff run $(2) -j $(SIGNOFF_JOBS) > $(3)/signoff.log 2>&1 || echo signoff-$(1) >> $$failures; \
+	wait $$run; \
 	grep -q '^SIGNOFF PASS' $(3)/signoff.log || echo signoff-$(1)-verdict >> $$failures; \
 	tail -3 $(3)/signoff.log
 

@@ -236,15 +236,25 @@ ID and REVISION. Every other STATUS check of the bench expects REVISION 1
 and a tracked CONFIG_ERROR. The twelve runs take about 12 s together,
 one at a time.
 
-Four of the five hand-made mutants are killed. ``set_on_dropped_write``
-survives: no write is dropped in the access cycle at the specified clocks
-(runs/README.rst, Surviving mutants, gives the argument), so
-``make eco3-mutants`` fails and the miss stands in signoff/pending.
+Four of the five hand-made mutants are killed by the bench.
+``set_on_dropped_write`` survives it: at the specified clocks no write is
+dropped in the access cycle. A proof beside the mutant
+(tests/cases/eco3_mutants/set_on_dropped_write.sby) shows it on the 1.3
+RTL of the bridge and the AHB side::
+
+  SBY [set_on_dropped_write_prove] DONE (PASS, rc=0)
+  SBY [set_on_dropped_write_cover] DONE (PASS, rc=0)     (2 covers reached)
+  SBY [set_on_dropped_write_relaxed] DONE (FAIL, rc=2)   (one core edge a fabric cycle allowed)
+
+and ``make eco3-mutants`` now counts a survivor as equivalent only on
+those three outcomes (runs/README.rst, Surviving mutants). The first
+harness, with clocks left free, failed in 39 steps with a fabric period
+of only 1.5 core periods, which showed that the clock ratio is the
+whole argument.
 
 Open
 ====
 
-* ``set_on_dropped_write`` survives (above); argued, not proved.
 
 * The ``spare_0_3_SDFH_1`` places were left untimed by the search (above).
 * A full ``make signoff`` from a clean checkout that rebuilds 1.0 to 1.3

@@ -821,18 +821,23 @@ and 103 as above. The hand-made mutants of the fix (tests/cases/eco3_mutants,
      - caught: a WATERMARK write while busy sets the flag
    * - set_on_dropped_write
      - the set takes the bridge's access strobe without the bridge clear
-     - survives, argued equivalent at the specified clocks and not proved.
-       The bridge drops a write only when the fabric reset's notice rises
-       in the core's access cycle. The AHB side drops its request and
-       raises that notice at the same ``fabric_clk`` edge, at least one
-       fabric cycle (2.0 ns) after it raised the request, and both pass
-       two-stage synchronizers of equal depth. A 2.0 ns gap holds at least
-       two ``core_clk`` edges at 889 ps, so the notice reaches the core at
-       least one cycle after the access cycle, and the write has already
-       taken effect. In the bench no cycle with the access state, a write
-       and the bridge clear together occurred in any of the twelve runs
-       (a print in a scratch copy of the bridge), and 18 MODE and CLAMP
-       writes cut by fabric resets at every offset all landed. Only a
-       synchronizer that resolves a cycle late in silicon can drop such a
-       write, and the 1.3 netlist qualifies the set as the RTL does
-       (sign-off's equivalence). The miss stands in signoff/pending.
+     - survives the bench, proved equivalent. The mutant differs from the
+       RTL only in a cycle with the access state, a write and the bridge
+       clear outside the register bank's reset, and the bridge clear can
+       rise there only through the fabric reset's notice. The AHB side
+       drops its request and raises that notice at the same ``fabric_clk``
+       edge, at least one fabric cycle after it raised the request, and
+       both pass two-stage synchronizers of equal depth, so with two
+       ``core_clk`` edges or more in each fabric cycle the notice reaches
+       the core after the access cycle. tests/cases/eco3_mutants/set_on_dropped_write.sby
+       proves it (abc pdr, unbounded) on the 1.3 RTL of the bridge and the
+       AHB side with free resets and AHB inputs, reaches its two covers (a
+       write in the access state, a notice in the hold state), and fails
+       when one core edge a fabric cycle is allowed. ``make eco3-mutants``
+       runs the three tasks for a survivor that has such a proof and
+       counts it as equivalent only on those outcomes. In the bench no
+       such cycle occurred in any of the twelve runs (a print in a scratch
+       copy of the bridge), and 18 MODE and CLAMP writes cut by fabric
+       resets at every offset all landed. In silicon a synchronizer that
+       resolves a cycle late could still drop such a write, and the 1.3
+       netlist qualifies the set as the RTL does (sign-off's equivalence).

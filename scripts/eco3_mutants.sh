@@ -124,7 +124,32 @@ failed=$(failing_runs "$work/clean/bench" "$work/clean")
 [ -z "$failed" ] || fail "without a mutant, runs fail: $(echo $failed) (logs in $work)"
 echo "eco3 mutants: ${#runs[@]} run(s) pass without a mutant in $((SECONDS - clean_start)) s"
 
+# PROOFS
+# A survivor counts as equivalent only where a proof beside its patch shows
+# that the changed signal never differs on the unmutated 1.3 RTL. The proof
+# passes, every cover is reached, and the same proof with its assumption
+# relaxed must fail, so that a proof that cannot fail counts for nothing.
+proved_equivalent() {
+  local name=$1
+  local proof=$root/tests/cases/eco3_mutants/$name.sby
+  local folder=$work/$name.proof
+  [ -f "$proof" ] || return 1
+  command -v sby > /dev/null || { echo "ERROR $name: sby not found for its proof"; return 1; }
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cp "$proof" "$root/tests/cases/eco3_mutants/$name.sv" "$sources/rtl/tess_sync.sv" "$sources/rtl/tess_ahb_slave.sv" \
+    "$sources/rtl/tess_reg_bridge.sv" "$folder/" || return 1
+  (cd "$folder" && timeout 1800 sby -f "$name.sby" prove) > "$folder/prove.log" 2>&1
+  grep -q 'DONE (PASS, rc=0)' "$folder/prove.log" || { echo "$name: proof did not pass (see $folder/prove.log)"; return 1; }
+  (cd "$folder" && timeout 1800 sby -f "$name.sby" cover) > "$folder/cover.log" 2>&1
+  grep -q 'DONE (PASS, rc=0)' "$folder/cover.log" || { echo "$name: a cover was not reached (see $folder/cover.log)"; return 1; }
+  (cd "$folder" && timeout 1800 sby -f "$name.sby" relaxed) > "$folder/relaxed.log" 2>&1
+  grep -q 'DONE (FAIL, rc=2)' "$folder/relaxed.log" || { echo "$name: the relaxed proof did not fail (see $folder/relaxed.log)"; return 1; }
+  return 0
+}
+
 # MUTANTS
+equivalent=0
 killed=0
 survived=0
 broken=0
@@ -154,6 +179,9 @@ for patch_file in "${patches[@]}"; do
   if [ -n "$failed" ]; then
     echo "killed $name"
     killed=$((killed + 1))
+  elif proved_equivalent "$name"; then
+    echo "equivalent $name: proved by ${name}.sby on the 1.3 RTL, and its relaxed task fails as it must"
+    equivalent=$((equivalent + 1))
   else
     echo "SURVIVED $name"
     survived=$((survived + 1))
@@ -161,6 +189,6 @@ for patch_file in "${patches[@]}"; do
 done
 
 # VERDICT
-summary="$killed killed, $survived survived, $broken not judged, of ${#patches[@]} mutants in $((SECONDS - started)) s"
+summary="$killed killed, $equivalent proved equivalent, $survived survived, $broken not judged, of ${#patches[@]} mutants in $((SECONDS - started)) s"
 [ $survived -eq 0 ] && [ $broken -eq 0 ] || fail "$summary"
 echo "eco3 mutants: PASS, $summary"

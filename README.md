@@ -101,7 +101,7 @@ database is identical to the ECO run's on the copied 1.0 database.
 | throughput | 1 vertex per lane per cycle | 1.0000 (`bench_vertices_per_lane_cycle`), 6.75 G vertices/s at 6 lanes | 1.0000 | 1.0000 (RTL and bench of 1.1) | 1.0000 (1.3 RTL and bench) |
 | read latency, farthest bank | at most 6 cycles | 5 cycles on the RTL and in each `banks` run on the synthesized and final netlists | 5 cycles, the same runs | 5 cycles, the same runs on the 1.2 final netlist | 5 cycles, the same runs on the 1.3 netlists |
 | bench on RTL, synthesized and final netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24, with `release_flag` in the `registers` run | bench 16 of 16, gatesim 24 of 24 (1.1 RTL and bench, 1.2 final netlist) | bench 16 of 16, gatesim 24 of 24, with `config_error` in the `registers` run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | 29 of 30 and 19 of 20, the same survivors | 29 of 30 and 19 of 20 on the 1.3 RTL, the same survivors; hand-made mutants of the fix: 4 of 5 killed, `set_on_dropped_write` survives (argued equivalent, in signoff/pending) |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors in runs/README.rst) | 29 of 30 and 19 of 20 on the patched RTL, the same survivors | 29 of 30 and 19 of 20, the same survivors | 29 of 30 and 19 of 20 on the 1.3 RTL, the same survivors; hand-made mutants of the fix: 4 of 5 killed, `set_on_dropped_write` proved equivalent (SBY, runs/README.rst) |
 | line and branch coverage | sign-off's bar, 90% | 99.5% of lines, 99.1% of branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.7%, 99.4% |
 | cells | about 50,000 (estimate) | 64,537 synthesized at LANES = 6, 78,842 placed | 64,444 synthesized from the patched RTL (equivalence only), 78,867 placed | 1,386 added (1,134 spares, 252 ties), 80,253 placed; 57,063 logic cells in sign-off's count, as in 1.1 | 0 added, 80,253 placed; 63,700 synthesized from the 1.3 RTL (equivalence only), 56,376 logic cells; 29 spares in use |
 | setup, every mode and corner | no negative slack (1.1: at least +10 ps) | +11.3 ps in `func` at SS (segmented scan base to a write crossbar bank address), +379.3 ps in `shift` at SS | +11.3 ps at SS, the same path | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF | +11.2 ps at SS, the same path; +152.0 ps at TT, +233.5 ps at FF |
@@ -181,13 +181,6 @@ Open:
   end. The same run settles the 1.2 item that no full run has started at
   the 1.2 commit itself (the thirteenth run moved from 6f212b9 to c296245
   during its ECO 1 sign-off).
-* The hand-made mutant `set_on_dropped_write` survives the bench, so
-  `make eco3-mutants` fails and stands in signoff/pending. A fabric reset
-  drops a write only when its notice reaches the core in the access
-  cycle, and at the specified clocks the notice always arrives at least
-  one core cycle later, so no bench reaches the case in simulation; the
-  argument is in runs/README.rst and is not a proof. The other four are
-  killed.
 * The flag flop's place was chosen among the nine timed places of
   `spare_0_3_SDFH_0`; the nine of `spare_0_3_SDFH_1` came out untimed in
   the same session after the first flop's places were taken back, and
@@ -242,7 +235,8 @@ Each release is named by its commit.
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, run by `make signoff` and by CI), OpenROAD-flow-scripts
 at `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3. Only a SIGNOFF PASS from
+SBY with ABC and Yices (one mutant's proof), Verilator, Icarus Verilog,
+KLayout and Python 3. Only a SIGNOFF PASS from
 `signoff` counts as signed off.
 
 ```

@@ -546,6 +546,7 @@ eco3-spare-map: eco3
 
 # The bench must fail on each hand-made mutant of the 1.3 RTL.
 eco3-mutants: eco3-sources
+	mkdir -p build/dft
 	scripts/eco3_mutants.sh $(ECO3_SRC) build/dft/eco3_mutants 2>&1 | tee build/dft/eco3_mutants.log
 
 clean:

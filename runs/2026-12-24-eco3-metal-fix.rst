@@ -54,11 +54,15 @@ every flop of the leaf at SS and FF):
      - 14.1 to 23.4
      - 18.8 to 19.4
 
-The nine places of ``spare_0_3_SDFH_1`` came out untimed: after the first
-flop's places had been joined and taken back in the same session, the
-timer found no path to the second flop's scan hops or D, so the stage leaves
-them out as it must (an untimed place is never chosen). The choice was made
-among the nine timed places. Every one of them kept 14 ps or more.
+The nine places of ``spare_0_3_SDFH_1`` came out untimed: the timer
+reported no path from that flop to its follower's scan input, so the
+stage left them out as it must (an untimed place is never chosen). The
+cause is not established. A probe in a fresh session, with each flop's
+output put on a net created there and its D left on its tie, found no
+such path for either flop, so the timer's update after an output pin
+joins a net in the session is suspect. The choice was made among the nine
+timed places, every one of which kept 14 ps or more, and the chosen place
+was timed again in six fresh sessions and by sign-off.
 
 The edit session then made the fix on a fresh copy of the 1.2 database
 inside the incremental route::
@@ -256,6 +260,7 @@ Open
 ====
 
 
-* The ``spare_0_3_SDFH_1`` places were left untimed by the search (above).
+* The ``spare_0_3_SDFH_1`` places were left untimed by the search, for a
+  reason not established (above).
 * A full ``make signoff`` from a clean checkout that rebuilds 1.0 to 1.3
   is still to be run.

@@ -182,9 +182,9 @@ Open:
   the 1.2 commit itself (the thirteenth run moved from 6f212b9 to c296245
   during its ECO 1 sign-off).
 * The flag flop's place was chosen among the nine timed places of
-  `spare_0_3_SDFH_0`; the nine of `spare_0_3_SDFH_1` came out untimed in
-  the same session after the first flop's places were taken back, and
-  the stage left them out.
+  `spare_0_3_SDFH_0`. The nine of `spare_0_3_SDFH_1` came out untimed (no
+  path from the flop to its follower's scan input), for a reason not
+  established, and the stage left them out.
 * S1 as planned: no 1.1 wire was to change during the ECO 2 route. Three
   different ways of holding every 1.1 wire as fixed shapes left 52 router
   violations at best (shorts between tie nets and 1.1 wires in the

@@ -705,6 +705,16 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - cells 11,107.7
      - 2026-12-24-eco3-metal-fix.rst
+   * - fourteenth full run, releases 1.0 to 1.3, make signoff THREADS=8 from a clean checkout of 15f3fc5, not moved; every DEF digest equal to the recorded ones and the 1.3 DEF equal to the main build's
+     - 15f3fc5
+     - sign-off (laholm_tess, _eco1, _eco2, _eco3: SIGNOFF PASS, 29, 30, 30 and 30 passed; make signoff: every check passed)
+     - +11.2
+     - 0
+     - +13.3
+     -
+     - 0 (router)
+     - cells 11,107.7
+     - 2026-12-24-fourteenth-run-release-1-3.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two

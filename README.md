@@ -30,10 +30,15 @@ runs/2026-12-24-eco3-metal-fix.rst), scaled to 1,000 pixels.
 
 ## Status
 
-**ECO 3 (release 1.3, STATUS[2] CONFIG_ERROR and STATUS[15:8] REVISION in
-metal only) passes sign-off on the main build, but release 1.3 is not yet
-made: no full `make signoff` from a clean checkout has rebuilt 1.0 to 1.3
-in one run.** On the main build (1.0, 1.1 and 1.2 databases identical to
+**Release 1.3 (ECO 3, STATUS[2] CONFIG_ERROR and STATUS[15:8] REVISION in
+metal only) is signed off: the fourteenth run, `make signoff THREADS=8`
+from a clean checkout of 15f3fc5, run once without a stop or a move
+(runs/2026-12-24-fourteenth-run-release-1-3.rst, 3 h 55 min), rebuilt
+1.0, 1.1 and 1.2 byte for byte and gave SIGNOFF PASS for `laholm_tess`
+(29 passed), `laholm_tess_eco1` (30), `laholm_tess_eco2` (30) and
+`laholm_tess_eco3` (30), with every own script passing and `make signoff:
+every check passed`.** Its 1.3 final DEF equals the main build's ECO 3
+run, whose figures follow. On the main build (1.0, 1.1 and 1.2 databases identical to
 the recorded releases by their DEF digests), `make eco3` joined 29 spares
 of three clusters beside the register bank, with no cell added, removed,
 moved or resized and the fill unchanged. It chose the flag flop's place by
@@ -121,8 +126,8 @@ database is identical to the ECO run's on the copied 1.0 database.
 | outline | 2:1, long side south, 50% start | core 245.214 x 122.580 um, die 247.374 x 124.740 um, 50.3% at floorplan | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
 
 The 1.3 column is the ECO 3 run on the main build at b6aa952 and its
-`signoff run` of `laholm_tess_eco3`, not yet a full run from a clean
-checkout. The integration notes give the 1.0 figures of the tenth run and
+`signoff run` of `laholm_tess_eco3`; the fourteenth run (15f3fc5) made an
+identical 1.3 final DEF and passed the same sign-off. The integration notes give the 1.0 figures of the tenth run and
 what 1.1, 1.2 and 1.3 change.
 
 Closed:
@@ -173,14 +178,8 @@ Closed:
 
 Open:
 
-* Release 1.3: one uninterrupted `make signoff` from a clean checkout,
-  started at the commit that it names, that rebuilds and signs off 1.0,
-  1.1, 1.2 and 1.3, then `signoff run --release` on its ECO 3 database.
-  No such run has been made, and the restructured `make signoff` (each
-  release's sign-off beside the next ECO stage) has not yet run end to
-  end. The same run settles the 1.2 item that no full run has started at
-  the 1.2 commit itself (the thirteenth run moved from 6f212b9 to c296245
-  during its ECO 1 sign-off).
+* `signoff run --release` on the fourteenth run's ECO 3 database was
+  started at the end of the session; its result is not recorded here.
 * The flag flop's place was chosen among the nine timed places of
   `spare_0_3_SDFH_0`. The nine of `spare_0_3_SDFH_1` came out untimed (no
   path from the flop to its follower's scan input), for a reason not
@@ -222,8 +221,12 @@ Each release is named by its commit.
   Its final DEF has sha256 2a2db662...
   (runs/2026-12-24-thirteenth-run-release-1-2.rst). Later commits change
   documents only.
-* 1.3: not yet made (see Open). ECO 3 passes sign-off on the main build
-  at b6aa952.
+* 1.3: 15f3fc5, the fourteenth run. ECO 3 on the 1.2 database (29
+  spares in metal only), signed off by `signoff` (`laholm_tess_eco3`,
+  with its frozen check against 1.2) and by every own script. Its final
+  DEF has sha256 23820e4c... (runs/2026-12-24-fourteenth-run-release-1-3.rst).
+  Later commits change documents only. This run also settles the 1.2 item
+  that no full run had started at its own commit.
 * Estimates in every release: the register files have one typical timing view at
   every corner (218 ps access, 50 ps setup and hold), and their power (2.5
   and 1.0 mW) is the specification's figure, not a characterized one.

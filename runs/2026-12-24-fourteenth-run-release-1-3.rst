@@ -23,7 +23,11 @@ Each record check passed (17 of 17). The 1.0 and 1.1 DEF digests and the
 line for line (63 nets routed, 0 violations, 0 other nets rewired). Every
 own script passed on each release, among them on 1.3 the clock check, the
 scan shift (9,720 flops, 29 spares in use) and the failing copy with the
-flag's SE tied. ``make handoff-1.3`` ran within the run.
+flag's SE tied. ``make handoff-1.3`` ran within the run. ``signoff run
+signoff/laholm_tess_eco3.toml --release`` on the run's ECO 3 database
+afterwards::
+
+  SIGNOFF PASS laholm_tess_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The 3 h 55 min compare with 4 h 42 min for three releases in the
 thirteenth run, because each release's checks and sign-off now run beside

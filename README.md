@@ -37,7 +37,8 @@ from a clean checkout of 15f3fc5, run once without a stop or a move
 1.0, 1.1 and 1.2 byte for byte and gave SIGNOFF PASS for `laholm_tess`
 (29 passed), `laholm_tess_eco1` (30), `laholm_tess_eco2` (30) and
 `laholm_tess_eco3` (30), with every own script passing and `make signoff:
-every check passed`.** Its 1.3 final DEF equals the main build's ECO 3
+every check passed`; `signoff run --release` on its ECO 3 database passed
+too (30 passed).** Its 1.3 final DEF equals the main build's ECO 3
 run, whose figures follow. On the main build (1.0, 1.1 and 1.2 databases identical to
 the recorded releases by their DEF digests), `make eco3` joined 29 spares
 of three clusters beside the register bank, with no cell added, removed,
@@ -178,8 +179,6 @@ Closed:
 
 Open:
 
-* `signoff run --release` on the fourteenth run's ECO 3 database was
-  started at the end of the session; its result is not recorded here.
 * The flag flop's place was chosen among the nine timed places of
   `spare_0_3_SDFH_0`. The nine of `spare_0_3_SDFH_1` came out untimed (no
   path from the flop to its follower's scan input), for a reason not

@@ -72,7 +72,8 @@ small margin or waste.
      - high
      - Either reset clears both bridge halves and is stretched to at least
        four ``fabric_clk`` cycles in the other domain. The AHB side answers
-       ERROR in that window.
+       ERROR in that window. The fix holds for fabric resets of at least
+       four ``fabric_clk`` edges.
      - ``+test=bridge_resets``
    * - R7
      - Core reset with 300 entries in the index ring, ``index_ready`` low and

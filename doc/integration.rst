@@ -264,7 +264,10 @@ Clocks
        only.
 
 The two clocks are asynchronous, and no phase relation is needed. The block
-crosses between them itself. In scan shift both run at 100 MHz.
+crosses between them itself. The function holds at any ratio of the two
+clock periods, and the AHB cycle counts in the interface specification,
+section Latencies, are given at 889 ps and 2.0 ns. In scan shift both run at
+100 MHz.
 
 Insertion delay from each clock pin to the block's registers, in ps. The
 mean and the port skew are sign-off's, over the registers that a port
@@ -687,9 +690,10 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pins. Each is
-synchronized inside in its own domain. A reset must stay low across at least
-one rising edge of its own clock to be seen. They may be asserted and
-released in any order, alone or together.
+synchronized inside in its own domain. ``fabric_rst_n`` must stay low
+across at least four rising edges of ``fabric_clk``, and ``core_rst_n``
+across at least one of ``core_clk``. They may be asserted and released in
+any order, alone or together.
 
 The effect of each reset on the ports, the rings and the registers is in
 the interface specification, sections Resets and Where requests meet (AHB

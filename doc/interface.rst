@@ -242,8 +242,9 @@ with 5 fF.
      - read data, 0 except in the cycle that completes a read with OKAY
 
 The reset pins are asynchronous inputs. Each is taken through a two-stage
-synchronizer in its own domain, and a reset must stay low across at least one
-rising edge of its own clock to be seen.
+synchronizer in its own domain. ``fabric_rst_n`` must stay low across at
+least four rising edges of ``fabric_clk``, and ``core_rst_n`` across at least
+one of ``core_clk``.
 
 
 Transfers and handshakes
@@ -331,15 +332,16 @@ every cycle to an idle block, the port behaves as follows.
      - high in cycles ``c`` + 3 and ``c`` + 4, so two more patches transfer,
        and low from ``c`` + 5
 
-Gaps between the patches do not change the count of 41.
+A gap in the last cycle in which ``patch_ready`` is high ends the run at 40,
+because 33 patches then stay in the intake.
 
 
 Factor rules
 ============
 
-The factor unit converts each factor when the patch leaves the patch queue,
-using MODE and CLAMP as they stand then. The same rules give ``d`` from
-detail and ``n`` from density.
+The factor unit converts each factor when it takes the patch from the
+intake, using MODE and CLAMP as they stand then. The same rules give ``d``
+from detail and ``n`` from density.
 
 Partitioning comes from MODE.PARTITION or from the record.
 
@@ -510,7 +512,7 @@ For each patch, in arrival order, the block sends one beat with
 is formed when the patch leaves the factor unit and waits in a 4-entry FIFO.
 When the FIFO is full the factor unit stalls, and the stall reaches
 ``patch_ready``. A tag beat may appear before the vertices of its patch are
-written.
+written. The order between a patch's tag beat and its index entries is free.
 
 
 Index stream
@@ -523,9 +525,11 @@ order, zero-extended to 16 bits, followed by 0xFFFF. A patch gives
 Entries leave in order. A beat carries ``index_count`` entries (1 to 12) in
 entries 0 to ``index_count`` - 1 of ``index_data``, and the other entries
 read 0. A beat holds the lesser of 12 and the number of entries available
-when it is formed. An entry becomes available no earlier than 2 cycles after
-its vertex is written into the vertex ring, so an engine that reads only slots
-whose index it has received always reads the new vertex.
+when it is formed. A beat is formed when it is read from the ring, up to two
+beats ahead of the one on the port. An entry becomes available no earlier
+than 2 cycles after its vertex is written into the vertex ring, so an engine
+that reads only slots whose index it has received always reads the new
+vertex.
 
 The index ring holds 2,048 entries. The block never issues a batch whose
 entries would not fit, so ``index_ready`` may stay low for as long as the
@@ -551,9 +555,9 @@ consecutive cycles, and its lanes return over ``k`` consecutive cycles.
 
 Requests are served in order. No lane of a later request is served before
 every lane of the earlier one, and the first pass of a waiting request comes
-in the cycle after the last pass of the one before it. ``vreq_ready`` is low
-while the request stage cannot take another request, and no transferred
-request is lost.
+in the cycle after the last pass of the one before it. ``vreq_ready`` is high
+exactly when fewer than two accepted requests wait for their first pass, and
+no transferred request is lost.
 
 CONFLICT_COUNT counts the cycles in which the request stage holds a partly
 served request, which is ``k`` - 1 for a request of ``k`` passes.
@@ -830,8 +834,9 @@ named clock that samples the new level of the pin.
        ERROR (address phases up to 3 cycles earlier may end either way)
      - 1 ``fabric_clk``
    * - ``t_err_out``
-     - ``core_rst_n`` high to the end of the ERROR window (at least 4)
-     - 8 ``fabric_clk`` at 889 ps and 2.0 ns
+     - ``core_rst_n`` high to the end of the ERROR window (at least 3)
+     - 8 ``fabric_clk`` at 889 ps and 2.0 ns, 12 when the core reset begins
+       within the ERROR window of the one before
    * - ``t_fab_in``
      - ``fabric_rst_n`` low to ``ahb_hreadyout`` high and ``ahb_hresp`` low
        while the reset lasts
@@ -889,21 +894,22 @@ Registers
 ---------
 
 * WATERMARK below 2 x ``LANES`` acts as 2 x ``LANES``. Bits above 10 are
-  dropped on write, so 2,048 writes 0 (effective 16) and 0xFFFFFFFF writes
-  2,047.
+  dropped on write, so 2,048 writes 0 (effective 2 x ``LANES``) and
+  0xFFFFFFFF writes 2,047.
 * CLAMP fields of 0 act as 1 and fields above 64 act as 64. MIN above MAX
   gives the limited MIN as the factor for every input.
 * A write of WATERMARK while batches issue applies from a later batch. A
   batch tested in the cycles around the write may use either value, and
   either is safe.
 * A write of MODE or CLAMP while STATUS.IDLE is clear applies from the next
-  patch to leave the queue. A patch that leaves in the cycle of the write may
-  use either value (order free). Software must write them only while
-  STATUS.IDLE is set. From release 1.3 such a write sets
+  patch that the factor unit takes. A patch that it takes in the cycle of
+  the write may use either value (order free). Software must write them only
+  while STATUS.IDLE is set. From release 1.3 such a write sets
   STATUS.CONFIG_ERROR (see Configuration error).
 * A counter cleared in a cycle in which it also counts ends at 0 or at the
   count of that cycle (order free). A read returns the value of some cycle
-  during the access.
+  during the access and counts every event at the ports up to the access's
+  address phase.
 * A release dropped in the cycle in which a write of RELEASE_ERROR_COUNT
   clears it leaves STATUS.RELEASE_ERROR set and the count at 0. A drop
   earlier than that cycle is cleared with the count, and a later one sets

@@ -1,7 +1,10 @@
 --- a/tb/laholm_tess_tb.sv
 +++ b/tb/laholm_tess_tb.sv
-@@ -13,6 +13,8 @@
-   localparam int FABRIC_RESET_SETTLE = 16;    // the same when the reset cut a data phase, which the slave may keep 9 cycles
+@@ -10,9 +10,10 @@
+   localparam int POWER_ON_HOLD = 24;          // core cycles
+   localparam int CORE_RESET_REACH = 12;       // core cycles after core_rst_n falls before the ports are judged
+   localparam int FABRIC_RESET_REACH = 6;      // fabric cycles after fabric_rst_n falls before the slave is judged
+-  localparam int FABRIC_RESET_SETTLE = 16;    // the same when the reset cut a data phase, which the slave may keep 9 cycles
    localparam int T_FAB_OUT = 4;               // fabric cycles from fabric_rst_n high to the end of the slave's internal reset
    localparam int FABRIC_ERROR_REACH = 8;      // fabric cycles after fabric_rst_n rises in which an address phase may still end in ERROR
 +  localparam int T_CORE_OUT = 5;              // core cycles from core_rst_n high to the first cycle in which the core ports may accept
@@ -9,7 +12,7 @@
    localparam int T_AHB = 9;                   // fabric cycles from the address phase of a word access to its completing cycle
    localparam int ERROR_WINDOW = 40;           // fabric cycles after a reset in which ERROR is accepted
    localparam int AHB_TIMEOUT = 400;           // fabric cycles for one access
-@@ -34,6 +36,7 @@
+@@ -34,6 +35,7 @@
    localparam logic [31:0] MODE_RESET = 32'h0;
    localparam logic [31:0] CLAMP_RESET = 32'h0000_4001;
    localparam logic [31:0] WATERMARK_RESET = 32'h0000_07FF;
@@ -17,7 +20,7 @@
  
    localparam int RESP_OKAY = 0;
    localparam int RESP_ERROR = 1;
-@@ -281,9 +284,18 @@
+@@ -281,9 +283,18 @@
    int conflict_cycles_expected = 0;
    int release_errors_expected = 0;
    bit release_flag_expected = 1'b0;          // STATUS.RELEASE_ERROR
@@ -36,7 +39,7 @@
    function automatic bit next_expected(output logic [15:0] entry, output logic [63:0] word);
      int slot;
      entry = '0;
-@@ -452,6 +464,7 @@
+@@ -452,6 +463,7 @@
      conflict_cycles_expected = 0;
      release_errors_expected = 0;
      release_flag_expected = 1'b0;
@@ -44,7 +47,34 @@
      for (int counter = 0; counter < 6; counter++)
        counter_base[counter] = 0;
      schedule_end = -100;
-@@ -1154,6 +1167,8 @@
+@@ -914,7 +926,6 @@
+   int           fabric_reset_hold = POWER_ON_HOLD / 2;
+   int           fabric_pause = 0;
+   int           fabric_reset_cycles = 0;
+-  int           fabric_reset_settle = FABRIC_RESET_REACH;
+   int           fabric_release_cycle = 0;     // fabric cycle that drove fabric_rst_n high, one before the edge that samples it
+   int           fabric_reset_length = 0;
+   bit           fabric_reset_cut = 1'b0;
+@@ -979,7 +990,6 @@
+       fabric_reset_request = 0;
+       fabric_pause = FABRIC_RESET_REACH;
+       fabric_reset_cycles = 0;
+-      fabric_reset_settle = (data_active || data_next) ? FABRIC_RESET_SETTLE : FABRIC_RESET_REACH;
+       fabric_reset_length = fabric_reset_hold;
+       fabric_reset_cut = data_active || data_next;
+       if (data_next && data_next_command.write)
+@@ -1008,8 +1018,8 @@
+       fabric_reset_cycles++;
+       if (fabric_pause > 0)
+         fabric_pause--;
+-      // once the slave has let go of a cut transfer in reset, no ERROR may follow the reset
+-      if (ahb_checks && fabric_reset_cycles > fabric_reset_settle) begin
++      // idle outputs from t_fab_in on, a cut data phase included
++      if (ahb_checks && fabric_reset_cycles > FABRIC_RESET_REACH) begin
+         if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != '0)
+           fail($sformatf("AHB outputs hreadyout %0b hresp %0b hrdata %08h after %0d fabric cycles with fabric_rst_n low",
+                          ahb_hreadyout, ahb_hresp, ahb_hrdata, fabric_reset_cycles));
+@@ -1154,6 +1164,8 @@
        fail($sformatf("write of %08h to %03h answered %0d, expected OKAY", data, address, response));
      if (address[11:2] == ADDR_RELEASE_ERROR_COUNT[11:2])
        release_flag_expected = 1'b0;
@@ -53,7 +83,7 @@
    endtask
  
    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
-@@ -1252,20 +1267,23 @@
+@@ -1252,20 +1264,23 @@
      logic [31:0] occupancy;
      for (int counter = 0; counter < 6; counter++)
        reg_expect(COUNTER_ADDRESS[counter], 32'(counter_total(counter) - counter_base[counter]), COUNTER_NAME[counter]);
@@ -82,7 +112,7 @@
    endtask
  
    task automatic core_reset(input int hold);
-@@ -1397,7 +1415,7 @@
+@@ -1397,7 +1412,7 @@
        mode_value = 32'(factor_cases[position][107:106]);
        clamp_value = 32'(factor_cases[position][123:108]);
        drain("factors", 20000);
@@ -91,7 +121,7 @@
        reg_write(ADDR_MODE, mode_value);
        reg_write(ADDR_CLAMP, clamp_value);
        reg_expect(ADDR_MODE, mode_value & 32'h3, "MODE");
-@@ -1658,7 +1676,7 @@
+@@ -1658,7 +1673,7 @@
              else
                expected = old_value;
            end
@@ -100,7 +130,18 @@
          endcase
          if (data != expected)
            fail($sformatf("after a %s reset at offset %0d (%s), read of %03h returned %08h with OKAY, expected %08h",
-@@ -2016,7 +2034,7 @@
+@@ -1884,8 +1899,8 @@
+     foreach (FABRIC_HOLDS[index])
+       for (int offset = 0; offset < 3; offset++)
+         bridge_scenario(1'b0, offset == 1, offset, FABRIC_HOLDS[index]);
+-    $display("bridge_resets: fabric resets of 2 to 24 cycles across a data phase, slave idle within %0d cycles of a long one",
+-             FABRIC_RESET_SETTLE);
++    $display("bridge_resets: fabric resets of 2 to 24 cycles across a data phase, slave idle from cycle %0d of a long one",
++             FABRIC_RESET_REACH + 1);
+ 
+     // a second core reset during the exchange of the first
+     probes = 0;
+@@ -2016,7 +2031,7 @@
      reg_expect(ADDR_MODE, MODE_RESET, "MODE");
      reg_expect(ADDR_CLAMP, CLAMP_RESET, "CLAMP");
      reg_expect(ADDR_WATERMARK, WATERMARK_RESET, "WATERMARK");
@@ -109,7 +150,7 @@
      reg_expect(ADDR_OCCUPANCY, 32'h0, "OCCUPANCY");
      for (int counter = 0; counter < 6; counter++)
        reg_expect(COUNTER_ADDRESS[counter], 32'h0, COUNTER_NAME[counter]);
-@@ -2049,7 +2067,7 @@
+@@ -2049,7 +2064,7 @@
      reg_write(ADDR_STATUS, 32'h0);
      reg_write(ADDR_OCCUPANCY, 32'hFFFF_FFFF);
      reg_expect(ADDR_ID, id_expected, "ID after a write");
@@ -118,7 +159,7 @@
      reg_expect(ADDR_OCCUPANCY, 32'h0, "OCCUPANCY after a write");
  
      // byte address bits are ignored
-@@ -2091,10 +2109,10 @@
+@@ -2091,10 +2106,10 @@
      for (int patch = 0; patch < 10; patch++)
        patch_queue.push_back(make_case(4, 3, 24'(32'hE000 + patch)));
      cycles(200);
@@ -131,7 +172,7 @@
      reg_expect(ADDR_OCCUPANCY, {4'h0, 12'd180, 4'h0, 12'd150}, "OCCUPANCY with indices held");
      reg_expect(ADDR_PATCH_COUNT, 32'd10, "PATCH_COUNT");
      reg_expect(ADDR_VERTEX_COUNT, 32'd150, "VERTEX_COUNT");
-@@ -2206,6 +2224,7 @@
+@@ -2206,6 +2221,7 @@
      logic [31:0] value;
      logic [31:0] occupancy;
      logic [31:0] status;
@@ -139,7 +180,7 @@
      int effective;
      int bound;
      int drops = 0;
-@@ -2239,8 +2258,10 @@
+@@ -2239,8 +2255,10 @@
        if (occupancy[11:0] > 12'd2047 || occupancy[27:16] > 12'd2048 || occupancy[31:28] != 0 || occupancy[15:12] != 0)
          fail($sformatf("OCCUPANCY %08h beyond the ring sizes", occupancy));
        reg_read(ADDR_STATUS, status);
@@ -152,7 +193,7 @@
  
        // dropped release and count clear
        // Occupancy rises only while it is below the watermark, so from the OCCUPANCY read on it stays
-@@ -2301,7 +2322,7 @@
+@@ -2301,7 +2319,7 @@
      int id;
      core_reset(2);
      wait_registers(core_release_fabric_cycle);
@@ -161,7 +202,7 @@
      reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h0, "RELEASE_ERROR_COUNT after a core reset");
      while (core_cycle % lock != 0)
        cycles(1);
-@@ -2347,7 +2368,7 @@
+@@ -2347,7 +2365,7 @@
      watchdog_limit = 400000;
  
      // clear after reset, set by one drop, kept through traffic
@@ -170,7 +211,7 @@
      reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h0, "RELEASE_ERROR_COUNT after reset");
      default_traffic();
      for (int patch = 0; patch < 6; patch++)
-@@ -2355,7 +2376,7 @@
+@@ -2355,7 +2373,7 @@
      drain("release_flag, valid releases", 5000);
      check_counters("release_flag, valid releases only");
      bad_release(1000);
@@ -179,7 +220,7 @@
      reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h1, "RELEASE_ERROR_COUNT after one dropped release");
      patch_supply = SUPPLY_WORKLOAD;
      for (int look = 0; look < 6; look++) begin
-@@ -2364,8 +2385,8 @@
+@@ -2364,8 +2382,8 @@
        reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h1, "RELEASE_ERROR_COUNT in traffic after the drop");
      end
      drain("release_flag, traffic after the drop", 20000);
@@ -190,7 +231,7 @@
      check_counters("release_flag, flag kept through traffic and register reads");
  
      // only a write of RELEASE_ERROR_COUNT clears it
-@@ -2374,10 +2395,10 @@
+@@ -2374,10 +2392,10 @@
      counter_base[4] = counter_total(4);
      reg_write(ADDR_PATCH_COUNT, 32'h0);
      counter_base[0] = counter_total(0);
@@ -203,7 +244,7 @@
      reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h0, "RELEASE_ERROR_COUNT after its write");
      for (int patch = 0; patch < 6; patch++)
        patch_queue.push_back(make_case(12, 3, 24'(32'hF180 + patch)));
-@@ -2396,7 +2417,7 @@
+@@ -2396,7 +2414,7 @@
      outcomes = "";
      for (int position = 0; position <= span; position++) begin
        clear_race(position, lock, status, count, write_done);
@@ -212,7 +253,7 @@
          fail($sformatf("E4: STATUS reads %08h after the write with the block idle", status));
        if (!status[1] && count == 0)
          rank = 0;
-@@ -2431,12 +2452,12 @@
+@@ -2431,12 +2449,12 @@
               SWEEP_LEAD, latest_done, last_cleared, same_cycle, first_counted);
  
      // core reset clears flag and count
@@ -227,7 +268,7 @@
      reg_expect(ADDR_RELEASE_ERROR_COUNT, 32'h0, "RELEASE_ERROR_COUNT after a core reset");
      check_counters("release_flag, core reset");
  
-@@ -2480,7 +2501,7 @@
+@@ -2480,7 +2498,7 @@
      // fabric reset alone keeps flag and count
      bad_release(1000);
      bad_release(1500);
@@ -236,7 +277,7 @@
      patch_supply = SUPPLY_WORKLOAD;
      cycles(200);
      ahb_start(1'b0, ADDR_STATUS, '0, 3'b010, ids[0]);
-@@ -2490,7 +2511,7 @@
+@@ -2490,7 +2508,7 @@
      fabric_reset_request = 5;
      for (int index = 0; index < 3; index++) begin
        ahb_wait(ids[index], response, status);
@@ -245,7 +286,7 @@
          fail($sformatf("read of %s around a fabric reset returned %08h", index == 1 ? "RELEASE_ERROR_COUNT" : "STATUS", status));
      end
      wait (fabric_reset_request == 0 && fabric_rst_n);
-@@ -2507,9 +2528,406 @@
+@@ -2507,9 +2525,406 @@
    endtask
  
  
@@ -654,7 +695,7 @@
  
    function automatic void split_tests(input string names);
      int start = 0;
-@@ -2641,6 +3059,7 @@
+@@ -2641,6 +3056,7 @@
        "tags": run_tags();
        "random": run_random();
        "release_flag": run_release_flag();

@@ -715,6 +715,16 @@ resizer's design area, cells and macros, in um2.
      - 0 (router)
      - cells 11,107.7
      - 2026-12-24-fourteenth-run-release-1-3.rst
+   * - 1.3 bench with the t_fab_in check restored, main build rebuilt from an empty folder (make THREADS=8 eco3, every final DEF equal to the recorded ones)
+     - be7e374
+     - laholm_tess_eco3 --only design,bench,coverage,mutants,gatesim: 5 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24-t-fab-in-check.rst
 
 runs/signoff.csv is written by ``signoff run signoff/laholm_tess.toml
 --record`` on the seventh run's final database (f49f5ca), with its two

@@ -54,6 +54,17 @@ clock check (26.0 ps), scan shift (9,720 flops), spare map (1,105 of 1,134
 free), four-state on the 1.3 RTL, and the leaf-arrival report (+0.3 to
 +0.8 ps) (runs/2026-12-24-eco3-metal-fix.rst).
 
+The 1.3 bench judges the AHB outputs in every fabric reset from the
+seventh cycle on, as `t_fab_in` in the interface specification (Latencies)
+requires, since be7e374. The sign-offs of releases 1.0 to 1.2, and the
+fourteenth run's sign-off of 1.3, started this check at the 17th cycle when
+the reset cut a data phase. With the restored check, the checks of
+`laholm_tess_eco3` that use the bench pass on the rebuilt 1.3 database
+(design, bench 16 of 16, coverage 99.7% and 99.4%, mutants 29 of 30 and 19
+of 20, gatesim 24 of 24), and so do the hand-made mutants. A scratch slave that
+holds `ahb_hreadyout` low to the 12th reset cycle fails the new bench and
+passes the old one (runs/2026-12-24-t-fab-in-check.rst).
+
 **Release 1.2 (ECO 2, spare cells) is signed off: SIGNOFF PASS for
 `laholm_tess_eco2`.** `make signoff THREADS=8` from a fresh clone with an empty build folder,
 run once without a stop (the thirteenth run,
@@ -173,6 +184,11 @@ Closed:
   the design plan, 29 spares joined in metal only (0 cells added, removed,
   moved or resized), `laholm_tess_eco3` SIGNOFF PASS (29 passed) with its
   rows in runs/signoff.csv, and every own script on its database.
+* The `t_fab_in` check of the 1.3 bench after a cut data phase (be7e374),
+  with the checks of `laholm_tess_eco3` that use the bench passing on the
+  1.3 database rebuilt from an empty build folder (its final DEF equal to
+  the release's, as are those of 1.0 to 1.2), and CI at be7e374 (10
+  passed, 0 failed, 16 min).
 * The ECO 2 report line is now `largest_spare_to_own_centre_um`; the 1.2
   final DEF keeps its recorded digest, which `make release-digests` now
   checks with those of 1.0 and 1.1.
@@ -224,8 +240,9 @@ Each release is named by its commit.
   spares in metal only), signed off by `signoff` (`laholm_tess_eco3`,
   with its frozen check against 1.2) and by every own script. Its final
   DEF has sha256 23820e4c... (runs/2026-12-24-fourteenth-run-release-1-3.rst).
-  Later commits change documents only. This run also settles the 1.2 item
-  that no full run had started at its own commit.
+  Later commits change documents and, at be7e374, the 1.3 bench patch
+  (below). This run also settles the 1.2 item that no full run had started
+  at its own commit.
 * Estimates in every release: the register files have one typical timing view at
   every corner (218 ps access, 50 ps setup and hold), and their power (2.5
   and 1.0 mW) is the specification's figure, not a characterized one.

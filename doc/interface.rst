@@ -556,8 +556,9 @@ consecutive cycles, and its lanes return over ``k`` consecutive cycles.
 Requests are served in order. No lane of a later request is served before
 every lane of the earlier one, and the first pass of a waiting request comes
 in the cycle after the last pass of the one before it. ``vreq_ready`` is high
-exactly when fewer than two accepted requests wait for their first pass, and
-no transferred request is lost.
+in a cycle exactly when fewer than two requests that transferred before that
+cycle have their first pass in that cycle or later, and no transferred request
+is lost.
 
 CONFLICT_COUNT counts the cycles in which the request stage holds a partly
 served request, which is ``k`` - 1 for a request of ``k`` passes.
